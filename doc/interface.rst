@@ -462,7 +462,8 @@ Where requests meet
      - The decision is applied to the queue as it was before the pretrigger; the pretrigger is judged on the state
        before the decision.
    * - sb_accept and sb_clear in the same cycle
-     - The clear is applied, the accept is ignored and counted.
+     - The clear is applied, the accept is ignored and counted. With no undecided event both are ignored and
+       DECISION_IGNORED increases by two.
    * - Decision with no undecided event
      - Ignored, DECISION_IGNORED increments.
    * - Pretrigger while busy

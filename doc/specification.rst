@@ -245,7 +245,7 @@ Decisions
 
 ``sb_accept`` and ``sb_clear`` decide the oldest event in the queue that has no decision yet, including the event in
 acquisition. A decision with no undecided event is ignored and increments DECISION_IGNORED. If both are high in the
-same cycle, the clear is applied and the accept is ignored and counted.
+same cycle, the clear is applied and the accept is ignored and counted; with no undecided event both are counted.
 
 - An accept marks the event for readout.
 - A clear removes the event from the queue and frees its buffer at once. A clear during acquisition aborts the

@@ -1,0 +1,94 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each finding below was worked as a
+concrete failing case, the plan was changed, and the test or run named in the last column covers it. A run named
+there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With cand_ready and ro_ready registered at their pins, a word shown in cycle 32 and taken is still shown in
+       cycle 33 and taken twice, or valid must drop every other cycle, which ends the list at cycle 38 with no
+       margin and halves the readout rate.
+     - high
+     - The ready inputs drive the load enables of the output stages directly, leaving 3.2 ns after the 4.1 ns
+       input budget and the uncertainty.
+     - PENDING
+   * - DR-2
+     - Rows outside the event reach the sums: a row 5 cycles before the pretrigger writes the file after its clear,
+       a row after end of drift changes the ranks during the list, and two rows of an aborted event land in the
+       next event.
+     - high
+     - A tag (in-event bit and event number) travels with every sample and only the current event's tag updates
+       the file. The ranking freezes after the drain, the processing clock gate closes only with no tagged sample
+       left, and a new pretrigger waits for the drain.
+     - PENDING
+   * - DR-3
+     - Accept during acquisition with one time bin: readout starts at end of drift while the last row's four words
+       are still being written to the same single-port SRAM.
+     - medium
+     - The readout of an event starts only after its last word is written.
+     - PENDING
+   * - DR-4
+     - L = 0 and C = R give (R - L) / C = +1, which wraps to -128 in an 8-bit quotient and reads the wrong end of the
+       position table.
+     - medium
+     - The quotient saturates to 127, in the RTL and in the model.
+     - PENDING
+   * - DR-5
+     - With three filter lanes, a row with all ten odd centers flagged gives the odd hit lane 2, 1, 2, 1, 2, 2
+       centers in six cycles and overflows a four-entry queue. A row 8 or 9 cycles after the last one overflows it
+       further, without any count.
+     - high
+     - Five-entry queues. With either lane count, a row fewer than 12 cycles after the last accepted row is dropped
+       and counted as an overrun.
+     - PENDING
+   * - DR-6
+     - E0 accepted and stalled by ro_ready low, E1 cleared, E2 and E3 started: a fifth pretrigger finds EB1 free
+       but a ring pointer at EB0, which still holds unread data.
+     - medium
+     - Buffers are allocated from a free mask, and a four-entry queue of buffer numbers keeps arrival order for
+       decisions and readout.
+     - PENDING
+   * - DR-7
+     - scan_en and test_mode registered at their pins sit on a chain, so the first shift edge loads scan_en from the
+       previous bit, and a shifted test_mode bit releases the reset bypass.
+     - medium
+     - scan_en and test_mode are buffered unregistered and held by case analysis in each mode.
+     - PENDING
+   * - DR-8
+     - Channels of 110 um between facing SRAM pairs carry about 350 signals over 784 um, which takes over 80% of the
+       Metal3 and Metal5 tracks before pin escapes, flops and hold cells.
+     - high
+     - Channels start at 150 um and open at both ends, onto a west street for the BIST bus and an east street for
+       the write and readout buses; the height is confirmed at global route.
+     - PENDING
+   * - DR-9
+     - SRAM input hold is 0.92 to 1.05 ns at the slow corner (0.36 to 0.41 ns fast), so a BIST register 5 um from
+       A_BIST_DIN has about -0.75 ns of hold slack.
+     - medium
+     - One or two delay cells and an antenna diode are budgeted per SRAM input launched near its pin and counted
+       in the channel size.
+     - PENDING
+   * - DR-10
+     - POS0 and POS1 turned by 90 degrees put their Metal4 supply pins parallel to the Metal5 straps, so no via
+       reaches them.
+     - medium
+     - The position SRAMs stay in R0 or MX, with their hit lane above or below.
+     - PENDING
+   * - DR-11
+     - A south band under the whole column is about 245 um high; with three filter lanes it runs at about 71%, and
+       at 91% once the channels grow.
+     - medium
+     - The filter lanes move east of the column under the compute path; the south-west block holds only the APB
+       front end, sequencer, BIST registers and write staging.
+     - PENDING
