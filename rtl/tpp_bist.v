@@ -1,0 +1,106 @@
+module tpp_bist (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         bist_en,
+    input  wire [2:0]   bist_sel,
+    input  wire [7:0]   bist_addr,
+    input  wire [63:0]  bist_din,
+    input  wire [63:0]  bist_bm,
+    input  wire         bist_men,
+    input  wire         bist_wen,
+    input  wire         bist_ren,
+    output reg  [63:0]  bist_dout,
+
+    output reg          bist_on,
+    output wire [3:0]   eb_men,
+    output wire [1:0]   pos_men,
+    output reg          sram_wen,
+    output reg          sram_ren,
+    output reg  [7:0]   sram_addr,
+    output reg  [63:0]  sram_din,
+    output reg  [63:0]  sram_bm,
+
+    input  wire [255:0] eb_rdata,
+    input  wire [15:0]  pos0_rdata,
+    input  wire [15:0]  pos1_rdata
+);
+
+    // pin registers
+    reg [2:0] select;
+    reg       men;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_on <= 1'b0;
+            select <= 3'd0;
+            men <= 1'b0;
+            sram_wen <= 1'b0;
+            sram_ren <= 1'b0;
+            sram_addr <= 8'd0;
+            sram_din <= 64'd0;
+            sram_bm <= 64'd0;
+        end else begin
+            bist_on <= bist_en;
+            select <= bist_sel;
+            men <= bist_men;
+            sram_wen <= bist_wen;
+            sram_ren <= bist_ren;
+            sram_addr <= bist_addr;
+            sram_din <= bist_din;
+            sram_bm <= bist_bm;
+        end
+    end
+
+    // select decode
+    wire access = bist_on & men;
+
+    assign eb_men[0] = access & (select == 3'd0);
+    assign eb_men[1] = access & (select == 3'd1);
+    assign eb_men[2] = access & (select == 3'd2);
+    assign eb_men[3] = access & (select == 3'd3);
+    assign pos_men[0] = access & (select == 3'd4);
+    assign pos_men[1] = access & (select == 3'd5);
+
+    // return path, follows the read through the macro and its capture register
+    reg       read1;
+    reg       read2;
+    reg [2:0] select1;
+    reg [2:0] select2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read1 <= 1'b0;
+            read2 <= 1'b0;
+            select1 <= 3'd0;
+            select2 <= 3'd0;
+        end else begin
+            read1 <= access & sram_ren & (select <= 3'd5);
+            read2 <= read1;
+            select1 <= select;
+            select2 <= select1;
+        end
+    end
+
+    reg [63:0] read_data;
+
+    always @(*) begin
+        case (select2)
+            3'd0: read_data = eb_rdata[63:0];
+            3'd1: read_data = eb_rdata[127:64];
+            3'd2: read_data = eb_rdata[191:128];
+            3'd3: read_data = eb_rdata[255:192];
+            3'd4: read_data = {48'd0, pos0_rdata};
+            default: read_data = {48'd0, pos1_rdata};
+        endcase
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_dout <= 64'd0;
+        end else if (read2) begin
+            bist_dout <= read_data;
+        end
+    end
+
+endmodule

@@ -1,0 +1,21 @@
+include = "signoff/tpp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/tpp/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/tpp/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/tpp/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
