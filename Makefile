@@ -1,0 +1,56 @@
+FLOW_HOME ?= /opt/orfs/flow
+FILTER_LANES ?= 2
+NUM_CORES = 8
+
+ifeq ($(FILTER_LANES),2)
+WORK_HOME ?= $(CURDIR)/build/flow
+else
+WORK_HOME ?= $(CURDIR)/build/flow$(FILTER_LANES)
+endif
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/base
+LOGS = $(WORK_HOME)/logs/ihp-sg13g2/tpp/base
+REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/tpp/base
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FILTER_LANES=$(FILTER_LANES) NUM_CORES=$(NUM_CORES)
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place groute flow-ci early check-floorplan check-floorplan-selftest
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+groute: place
+	mkdir -p $(WORK_HOME)/trial_route
+	TPP_ODB=$(RESULTS)/3_place.odb TPP_OUT=$(WORK_HOME)/trial_route \
+		$(OPENROAD) flow/trial_route.tcl 2>&1 | tee $(WORK_HOME)/trial_route/trial_route.log
+
+flow-ci:
+	$(ORFS) do-3_3_place_gp
+	TPP_ODB=$(RESULTS)/3_3_place_gp.odb TPP_LOGS=$(LOGS) TPP_SDC=$(CURDIR)/constraints/flow.sdc \
+		$(OPENROAD) scripts/flow_ci.tcl
+	$(MAKE) --no-print-directory check-floorplan TPP_ODB=$(RESULTS)/3_3_place_gp.odb
+
+early:
+	signoff run signoff/tpp.toml --early $(RESULTS)/3_place.odb
+
+TPP_ODB ?= $(RESULTS)/3_place.odb
+check-floorplan:
+	TPP_ODB=$(TPP_ODB) TPP_CONFIG=$(CURDIR)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+
+SELFTEST_ODB ?= $(RESULTS)/2_floorplan.odb
+check-floorplan-selftest:
+	mkdir -p $(WORK_HOME)/selftest
+	TPP_ODB=$(SELFTEST_ODB) TPP_OUT=$(WORK_HOME)/selftest/turned.odb \
+		$(OPENROAD) scripts/turn_macro.tcl
+	if TPP_ODB=$(WORK_HOME)/selftest/turned.odb TPP_CONFIG=$(CURDIR)/flow/config.mk \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(WORK_HOME)/selftest/check.log 2>&1; then \
+		echo "check_floorplan passed a macro turned by 90 degrees"; exit 1; fi
+	grep -q "FAIL orientation u_hit_lane0/u_pos/u_macro" $(WORK_HOME)/selftest/check.log
+	@echo "check_floorplan rejects a macro turned by 90 degrees"

@@ -1,0 +1,14 @@
+set clk_period 40.0
+set pclk_period 40.0
+set sdc_dir [file dirname [file normalize [info script]]]
+
+source $sdc_dir/clocks.sdc
+
+# scan shift mode
+set_case_analysis 1 [get_ports scan_en]
+# scan shift mode
+set_case_analysis 1 [get_ports test_mode]
+
+source $sdc_dir/boundary.sdc
+source $sdc_dir/ports_shift.sdc
+source $sdc_dir/crossings.sdc

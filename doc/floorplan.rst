@@ -1,0 +1,134 @@
+Floorplan
+=========
+
+The block is a rectangle of about 2:1 in which the data flows from the ADC pins on the south edge to the
+candidate and readout pins on the north edge. The four event-buffer SRAMs form a column in the north-west,
+apart from the compute path, and the two position-table SRAMs stand east of it in the hit-lane band. The
+floorplan is built by ``flow/core_size.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl`` and ``flow/pdn.tcl``,
+which find every object by master, instance or port name. ``scripts/check_floorplan.tcl`` holds a database
+to the figures below (``make check-floorplan``).
+
+Core size
+---------
+
+The core is sized from the synthesized netlist with the synthesis buffers removed. Cells and SRAMs fill 56%
+of it, so that scan, the clock tree and timing repair (about 15 to 20% of the cell area) still leave room for
+routing.
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{SRAM}}{0.56}, \qquad
+   W = \sqrt{2 A_\mathrm{core}}, \qquad H = A_\mathrm{core} / W
+
+The width is rounded to the 0.48 um site and the height up to whole rows of 3.78 um. The floorplan log
+prints each term. The SRAM area is fixed.
+
+======================================  =========  ===============  ==========
+macro                                   count      size (um)        area (um2)
+======================================  =========  ===============  ==========
+RM_IHPSG13_1P_256x64_c2_bm_bist         4          784.48 x 118.78  372,722
+RM_IHPSG13_1P_256x16_c2_bm_bist         2          236.8 x 118.78   56,254
+total                                                               428,976
+======================================  =========  ===============  ==========
+
+With the planned 600,000 um2 of cells the core is 1,917.12 by 960.12 um (254 rows) and the die adds a
+10 um margin on each side for the pins. The check accepts a utilization of 0.56 +- 0.005 from the recorded
+synthesized area and an aspect ratio of 2 +- 0.1. The core must be at least 100 um taller than the
+event-buffer column, or the floorplan stops.
+
+Event-buffer column
+-------------------
+
+The column stands 60 um from the west core edge, and its top is flush with the north core edge. From south
+to north it holds:
+
+=================  ===========  ======  ==================================
+instance           orientation  height  pins face
+=================  ===========  ======  ==================================
+EB0 (u_eb0)        MX           118.78  north, into channel A
+channel A                       150
+EB1 (u_eb1)        R0           118.78  south, into channel A
+gap                             20
+EB2 (u_eb2)        MX           118.78  north, into channel B
+channel B                       150
+EB3 (u_eb3)        R0           118.78  south, into channel B
+=================  ===========  ======  ==================================
+
+The column is 4 x 118.78 + 2 x 150 + 20 = 795.12 um high and 784.48 um wide. The instances are
+``u_event_buffer/u_ebN/u_macro``. Each channel holds the capture registers, the hold-delay cells and the
+BIST logic of its pair, and opens west onto the 60 um west street, which carries the BIST bus, and east onto
+a 60 um east street, which carries the write and readout buses. The gap lies between two edges without pins
+and holds only the keep-outs. Under the column, a south-west block of 165 um (at the planned size) holds the
+APB front end, the sequencer, the BIST registers and the write staging.
+
+The position tables ``u_hit_laneN/u_pos/u_macro`` are placed in MX with their tops at 45% of the core
+height, at 30% and 70% of the width east of the east street, so that their pins face the hit lanes above
+them. Every SRAM must be in R0 or MX, because a turned macro would put its Metal4 supply pins parallel to
+the Metal5 straps.
+
+Every SRAM has a hard placement keep-out of 10 um. Soft blockages 40 um deep cover both mouths of each
+channel, because the placer would otherwise pack logic where the channel's wires enter.
+
+Pins
+----
+
+Pins are spread evenly over their span, on whole tracks of Metal2 (north and south, 0.48 um) and Metal3
+(west, 0.42 um). The pitch is the largest whole number of tracks that fits the span. The figures are those
+at the planned size.
+
+==============================  =====  ===========================================  =====  ==========
+ports                           edge   span                                         count  pitch (um)
+==============================  =====  ===========================================  =====  ==========
+adc_valid, adc_row[209:0]       south  east street to 20 um short of the east edge  211    4.32
+ro_*                            north  over the east street                         67     0.96
+cand_*                          north  last 80% of the region east of the street    131    5.76
+bist_*                          west   along the column                             207    3.36
+sb_*, scan_*, test_mode, clk,   west   under the column                             107    0.84
+rst_n, pclk, presetn, APB
+==============================  =====  ===========================================  =====  ==========
+
+The floorplan stops if a span would need a pitch under two tracks.
+
+Power grid
+----------
+
+The grid has Metal1 followpins and vertical TopMetal1 straps, which are the block's power pins. The rails
+run parallel to Metal5, so they reach TopMetal1 through via stacks at every crossing, and a Metal5 strap of
+the other net would block those stacks. Metal5 straps are therefore placed only in the macro grid over each
+SRAM, where they cross the Metal4 supply pins (VDD!, VDDARRAY! and VSS!, with VDDARRAY! on VDD) and join
+TopMetal1. TopMetal2 is left to the chip.
+
+==========  ===========  ==========  ===================================
+layer       width (um)   pitch (um)  note
+==========  ===========  ==========  ===================================
+Metal1      0.44         3.78        followpins
+Metal5      1.8          28.35       over SRAMs, VDD and VSS 14.175 apart
+TopMetal1   4.0          100.8       block pins, VDD and VSS 50.4 apart
+==========  ===========  ==========  ===================================
+
+The static drop is estimated for an assumed 80 mW (67 mA from 1.2 V), spread evenly over 1.84 mm2, with the
+block fed where a chip TopMetal2 grid of 200 um pitch crosses the TopMetal1 straps. A strap of resistance
+r per um that is fed at both ends of a span L and carries a current i per um drops i r L^2 / 8.
+
+==================================  ===============================  ============
+level                               span and load                    drop (mV)
+==================================  ===============================  ============
+Metal1 rail, 0.307 ohm/um           100.8 um, one row                0.05
+Via1 to TopVia1 stack               one crossing, two cuts a level   0.7
+TopMetal1 strap, 0.0053 ohm/um      200 um, 100.8 um strip           0.1
+==================================  ===============================  ============
+
+The sum, about 1 mV, is far below 3% (36 mV). The pitch is therefore set by the reach to the SRAM supply
+pins and to the rails between the straps, and the estimate is replaced by the sign-off drop analysis at the
+real power.
+
+Placement and routing
+---------------------
+
+Global placement runs at a target density of 0.60. Cells take about 0.43 of the free core (the core less
+the SRAMs and their keep-outs), and scan, repair and the clock tree add about 0.1, so the target keeps the
+logic in its region while leaving room for the cells that repair adds. Timing-driven placement is off.
+The tracks are on the cells' own grid (0.48 um in x and
+0.42 um in y on Metal1 to Metal5). Placement sees a routing adjustment of 0.3 on Metal2 to Metal5, and the
+global router 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5. Signals use Metal2 to Metal5 and
+the cells' own Metal1.

@@ -1,0 +1,3 @@
+# scan flops go in before the power grid, because scan_replace crashes once the grid exists
+set_dft_config -max_chains 8 -clock_mixing no_mix
+scan_replace
