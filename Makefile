@@ -54,3 +54,20 @@ check-floorplan-selftest:
 		echo "check_floorplan passed a macro turned by 90 degrees"; exit 1; fi
 	grep -q "FAIL orientation u_hit_lane0/u_pos/u_macro" $(WORK_HOME)/selftest/check.log
 	@echo "check_floorplan rejects a macro turned by 90 degrees"
+
+.PHONY: ci bench bench-lanes3 early-ci
+
+ci:
+	bash scripts/ci.sh
+
+bench:
+	signoff run signoff/tpp.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
+
+bench-lanes3:
+	mkdir -p build
+	python3 -c "import json; d = json.load(open('design.json')); d['defines']['TPP_FILTER_LANES'] = 3; json.dump(d, open('build/design_lanes3.json', 'w'), indent=2)"
+	signoff run signoff/tpp.toml -D design=build/design_lanes3.json --only design,bench -j $(NUM_CORES) \
+		--out build/signoff/bench-lanes3
+
+early-ci:
+	signoff run signoff/tpp.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/early

@@ -228,11 +228,15 @@ module tpp_config (
                     cfg_xtalk <= req_wdata[28:24];
                 end
                 default: begin
-                    if (is_nl) begin
-                        cfg_nl[7*index +: 7] <= req_wdata[6:0];
-                    end else begin
-                        cfg_ped[12*index +: 12] <= req_wdata[11:0];
-                        cfg_gain[9*index +: 9] <= req_wdata[24:16];
+                    for (k = 0; k < 32; k = k + 1) begin
+                        if (is_nl && index == k)
+                            cfg_nl[7*k +: 7] <= req_wdata[6:0];
+                    end
+                    for (k = 0; k < 21; k = k + 1) begin
+                        if (!is_nl && index == k) begin
+                            cfg_ped[12*k +: 12] <= req_wdata[11:0];
+                            cfg_gain[9*k +: 9] <= req_wdata[24:16];
+                        end
                     end
                 end
             endcase

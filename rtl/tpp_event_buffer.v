@@ -203,6 +203,7 @@ module tpp_event_buffer (
     reg [259:0] fifo;
     reg [1:0]   fifo_write;
     reg [1:0]   fifo_read;
+    integer     slot;
 
     wire [64:0] fifo_in = {flight2_last, rdata[64*read_buffer +: 64]};
     wire [64:0] fifo_head = fifo[65*fifo_read +: 65];
@@ -214,7 +215,10 @@ module tpp_event_buffer (
             fifo <= 260'd0;
             fifo_write <= 2'd0;
         end else if (flight2_valid) begin
-            fifo[65*fifo_write +: 65] <= fifo_in;
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (fifo_write == slot)
+                    fifo[65*slot +: 65] <= fifo_in;
+            end
             fifo_write <= fifo_write + 2'd1;
         end
     end

@@ -109,7 +109,7 @@ module tpp_sequencer (
             queue_done = {2'd0, queue[7:2]};
             count_done = queue_count - 3'd1;
             decided_done = decided_count - 3'd1;
-            free_done[queue[1:0]] = 1'b1;
+            free_done = free | (4'b0001 << queue[1:0]);
         end
     end
 
@@ -142,7 +142,7 @@ module tpp_sequencer (
                 queue_decided[5:4] = queue_done[7:6];
             queue_decided[7:6] = 2'd0;
             count_decided = count_done - 3'd1;
-            free_decided[cleared_buffer] = 1'b1;
+            free_decided = free_decided | (4'b0001 << cleared_buffer);
         end
         if (accept_taken)
             decided_next = decided_done + 3'd1;
@@ -150,13 +150,17 @@ module tpp_sequencer (
 
     reg [7:0] queue_next;
     reg [3:0] free_next;
+    integer   slot;
 
     always @(*) begin
         queue_next = queue_decided;
         free_next = free_decided;
         if (take) begin
-            queue_next[2*count_decided[1:0] +: 2] = new_buffer;
-            free_next[new_buffer] = 1'b0;
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (count_decided[1:0] == slot)
+                    queue_next[2*slot +: 2] = new_buffer;
+            end
+            free_next = free_decided & ~(4'b0001 << new_buffer);
         end
     end
 
@@ -175,6 +179,8 @@ module tpp_sequencer (
     end
 
     // acquisition
+    integer entry;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sb_busy <= 1'b1;
@@ -196,7 +202,10 @@ module tpp_sequencer (
                 event_buffer <= new_buffer;
                 evt_number <= events;
                 events <= events + 16'd1;
-                buffer_nbins_m1[6*new_buffer +: 6] <= cfg_nbins_m1;
+                for (entry = 0; entry < 4; entry = entry + 1) begin
+                    if (new_buffer == entry)
+                        buffer_nbins_m1[6*entry +: 6] <= cfg_nbins_m1;
+                end
             end else begin
                 if (row_accept && acquiring)
                     bin <= bin + 6'd1;

@@ -1,4 +1,8 @@
 include = "signoff/tpp.limits.toml"
+design = "$design"
+
+# the three-lane build is judged with -D design=build/design_lanes3.json (make bench-lanes3)
+[vars]
 design = "design.json"
 
 [files]
