@@ -12,4 +12,8 @@ if {[info exists ::env(TPP_CONSTRAINTS)]} {
 source $sdc_dir/clocks.sdc
 source $sdc_dir/boundary.sdc
 source $sdc_dir/ports_func.sdc
-source $sdc_dir/crossings.sdc
+# The crossing exceptions name handshake registers, which scan replacement recreates, so the flow reads
+# them after that step (flow/scan_replace.tcl).
+if {[info exists ::tpp_scan_replaced]} {
+  source $sdc_dir/crossings.sdc
+}

@@ -8,7 +8,9 @@ export DESIGN_NICKNAME = tpp
 
 # synthesis
 FILTER_LANES ?= 2
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+ifeq ($(origin VERILOG_FILES), undefined)
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))'))
+endif
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_DEFINES = +define+TPP_FILTER_LANES=$(FILTER_LANES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc

@@ -5,20 +5,14 @@ add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 
-# global_connect skips dont_touch instances, so the clock gates are released while they are connected
-set gates {}
+# global_connect skips dont_touch instances, so the clock gates are released here. From now on nothing
+# removes them, and placement must be free to buffer scan_en to their test pins.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    lappend gates [$inst getName]
+    unset_dont_touch [$inst getName]
   }
 }
-foreach gate $gates {
-  unset_dont_touch $gate
-}
 global_connect
-foreach gate $gates {
-  set_dont_touch $gate
-}
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 

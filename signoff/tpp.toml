@@ -4,11 +4,12 @@ design = "$design"
 # the three-lane build is judged with -D design=build/design_lanes3.json (make bench-lanes3)
 [vars]
 design = "design.json"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/tpp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/tpp/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/tpp/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/tpp/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/tpp/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/tpp/base/6_final.gds"
 
 [[mode]]
 name = "func"
