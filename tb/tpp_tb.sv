@@ -39,6 +39,8 @@ module tpp_tb;
   localparam int APB_ABANDON = 4;
   localparam int APB_IGNORE = 5;
 
+  localparam int BIST_MEN_LOW = 3;
+
   logic clk;
   logic rst_n;
   logic pclk;
@@ -622,7 +624,7 @@ module tpp_tb;
 
         OP_BIST_WRITE: begin
           repeat (wait_cycles) tick();
-          bist_men = 1'b1;
+          bist_men = !flags[BIST_MEN_LOW];
           bist_wen = 1'b1;
           bist_sel = flags[2:0];
           bist_addr = a[7:0];
@@ -632,12 +634,14 @@ module tpp_tb;
 
         OP_BIST_READ: begin
           repeat (wait_cycles) tick();
-          bist_men = 1'b1;
+          bist_men = !flags[BIST_MEN_LOW];
           bist_ren = 1'b1;
           bist_sel = flags[2:0];
           bist_addr = a[7:0];
-          bist_due.push_back(cycle + 1 + 4);
-          bist_data.push_back(b);
+          if (!flags[BIST_MEN_LOW]) begin
+            bist_due.push_back(cycle + 1 + 4);
+            bist_data.push_back(b);
+          end
         end
 
         OP_RESET: begin

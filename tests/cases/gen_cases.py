@@ -57,6 +57,8 @@ APB_BLOCK = 8
 APB_ABANDON = 16
 APB_IGNORE = 32
 
+BIST_MEN_LOW = 8
+
 # The candidate list leaves within 38 cycles of the last row's adc_valid, so a row's tagged samples
 # and the list are gone after DRAIN cycles. A list or a tagged sample is certainly still there
 # within EARLY cycles of the row.
@@ -582,9 +584,10 @@ class Scenario:
         self.bist_access = self.mark()
         return wait
 
-    def bist_write(self, select, address, data, mask=MASK64, wait=1):
+    def bist_write(self, select, address, data, mask=MASK64, wait=1, men=True):
+        """BIST write; with men False the write enable is presented alone and nothing is written."""
         wait = self._bist_ready(wait)
-        if select < 6:
+        if select < 6 and men:
             width = MASK64 if select < 4 else 0xFFFF
             old = self.sram[select][address]
             if old is None and mask & width != width:
@@ -592,14 +595,15 @@ class Scenario:
             else:
                 new = ((old or 0) & ~mask | data & mask) & width
             self.sram[select][address] = new
-        self._record(OP_BIST_WRITE, wait, select, address, data, mask)
+        self._record(OP_BIST_WRITE, wait, select | (0 if men else BIST_MEN_LOW), address, data, mask)
 
-    def bist_read(self, select, address, wait=1):
-        value = self.sram[select][address]
-        if value is None:
+    def bist_read(self, select, address, wait=1, men=True):
+        """BIST read; with men False bist_dout must keep the data of the last read."""
+        value = self.sram[select][address] if select < 6 else None
+        if men and value is None:
             raise ValueError(f"{self.name}: BIST read of unknown word {select}:{address}")
         wait = self._bist_ready(wait)
-        self._record(OP_BIST_READ, wait, select, address, value)
+        self._record(OP_BIST_READ, wait, select | (0 if men else BIST_MEN_LOW), address, value or 0)
 
     def load_pos(self, table):
         self.bist_enable(True)
@@ -1034,6 +1038,61 @@ def hits():
     s.sync_cand()
     s.sync_ro()
     s.apb_read(OVERRUNS)
+
+    # right neighbors of 2048 and above, and L = 0 with C = R, on both hit lanes in every window
+    def triple(kind):
+        if kind == "near":
+            middle = rand.randint(200, 1023)
+            return (0, middle, middle - 1) if rand.random() < 0.5 else (1, middle, middle)
+        if kind == "rise":
+            middle = rand.randint(600, 800)
+            return rand.randint(0, 100), middle, rand.randint(512, middle)
+        if kind == "fall":
+            middle = rand.randint(600, 800)
+            right = rand.randint(512, middle - 1)
+            return rand.randint(right, middle - 1), middle, right
+        middle = rand.randint(60, 500) if kind == "flat" else rand.randint(512, 1023)
+        return 0, middle, middle
+
+    # Position 31 is given to the word of quotient 127 alone, to make a saturated quotient that is off by one
+    # show in SY.
+    scrambled = []
+    for address in range(255):
+        word = rand.getrandbits(16)
+        while word & 0x3F == 31:
+            word = rand.getrandbits(16)
+        scrambled.append(word)
+    scrambled.append(rand.getrandbits(10) << 6 | 31)
+    s.load_pos(scrambled)
+
+    kinds = ("rise", "fall", "flat", "full", "near")
+    s.configure(nbins_m1=4, threshold=200, min_hits=1, fit_start=0, fit_len_m1=4,
+                q0_first=1, q0_last=1, q1_first=1, q1_last=3)
+    for centers in ((2, 6, 10, 14), (4, 8, 12, 16), (1, 5, 11, 18)):
+        s.pretrigger()
+        for time_bin in range(5):
+            values = {}
+            for center in centers:
+                left, middle, right = triple(kinds[(center // 2 + time_bin) % 5])
+                values.update({center - 1: left, center: middle, center + 1: right})
+            s.drive(12 if time_bin else 6, row=pattern_row(values))
+        s.drive(3, clear=True)
+
+    # the same at both ends of the scale: C = R of one LSB (gain 1) and of 4095 (gain 511)
+    gain = [1] * 8 + [511] * 13
+    s.configure(threshold=0, gain=gain)
+    s.pretrigger()
+    for time_bin in range(5):
+        values = {}
+        for center in (2, 6):
+            level = rand.randint(1, 15) if time_bin % 2 else rand.randint(1, 3)
+            values.update({center - 1: 0, center: 64 * level, center + 1: 64 * level})
+        for center in (10, 14):
+            left = rand.choice([0, 0, 1, 3])
+            values.update({center - 1: left, center: 1023, center + 1: rand.randint(513, 1023)})
+        s.drive(12 if time_bin else 6, row=pattern_row(values))
+    s.drive(3, clear=True)
+    s.sync_cand()
     return s.finish()
 
 
@@ -1270,11 +1329,17 @@ def bist():
             s.bist_write(select, address, rand.getrandbits(64), mask)
         for address in addresses:
             s.bist_read(select, address)
+
+    # write and read enables with bist_men low
+    for select in range(6):
+        for address in (0, 255):
+            s.bist_write(select, address, ~s.sram[select][address] & MASK64, men=False)
     s.bist_write(6, 0, MASK64)
     s.bist_write(7, 255, MASK64)
     for select in range(6):
         s.bist_read(select, 0, wait=2)
         s.bist_read(select, 255, wait=3)
+        s.bist_read(5 - select, 128, men=False)
 
     # position tables whose copies differ only in the unused bits 15:6
     for address in range(256):
