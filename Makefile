@@ -26,9 +26,13 @@ floorplan:
 place:
 	$(ORFS) place
 
+MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk)
+MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
+
 groute: place
 	mkdir -p $(WORK_HOME)/trial_route
 	TPP_ODB=$(RESULTS)/3_place.odb TPP_OUT=$(WORK_HOME)/trial_route \
+		MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 		$(OPENROAD) flow/trial_route.tcl 2>&1 | tee $(WORK_HOME)/trial_route/trial_route.log
 
 flow-ci:

@@ -1,4 +1,4 @@
-# scan_en and test_mode are left free here, so the flow repairs hold on shift paths as well
+# scan_en is left free here, so the flow repairs hold on the shift paths as well
 
 set clk_period 7.5
 set pclk_period 25.0
@@ -12,6 +12,13 @@ if {[info exists ::env(TPP_CONSTRAINTS)]} {
 source $sdc_dir/clocks.sdc
 source $sdc_dir/boundary.sdc
 source $sdc_dir/ports_func.sdc
+
+# test_mode only bypasses the reset synchronizers; the bypassed path is bounded from the reset pins
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en settles over a whole 40 ns shift period, where the shift mode times it; at 7.5 ns its setup
+# would only make the flow buffer a static input
+set_false_path -setup -from [get_ports scan_en]
 # The crossing exceptions name handshake registers, which scan replacement recreates, so the flow reads
 # them after that step (flow/scan_replace.tcl).
 if {[info exists ::tpp_scan_replaced]} {

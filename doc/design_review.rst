@@ -22,7 +22,7 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
      - high
      - The ready inputs drive the load enables of the output stages directly, leaving 3.2 ns after the 4.1 ns
        input budget and the uncertainty.
-     - PENDING
+     - bench runs ``stalls`` (random ready on both links) and ``workload``; ready-to-output paths in the placement record (runs/r02)
    * - DR-2
      - Rows outside the event reach the sums: a row 5 cycles before the pretrigger writes the file after its clear,
        a row after end of drift changes the ranks during the list, and two rows of an aborted event land in the
@@ -31,19 +31,19 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
      - A tag (in-event bit and event number) travels with every sample and only the current event's tag updates
        the file. The ranking freezes after the drain, the processing clock gate closes only with no tagged sample
        left, and a new pretrigger waits for the drain.
-     - PENDING
+     - bench run ``drift`` (rows 1 and 5 cycles before the pretrigger, rows after end of drift, clear during acquisition with a pretrigger in the next cycle)
    * - DR-3
      - Accept during acquisition with one time bin: readout starts at end of drift while the last row's four words
        are still being written to the same single-port SRAM.
      - medium
      - The readout of an event starts only after its last word is written.
-     - PENDING
+     - bench run ``drift`` (one time bin, accept before its row)
    * - DR-4
      - L = 0 and C = R give (R - L) / C = +1, which wraps to -128 in an 8-bit quotient and reads the wrong end of the
        position table.
      - medium
      - The quotient saturates to 127, in the RTL and in the model.
-     - PENDING
+     - model test ``test_quotient`` and bench run ``hits`` (L = 0, C = R at odd and even centers)
    * - DR-5
      - With three filter lanes, a row with all ten odd centers flagged gives the odd hit lane 2, 1, 2, 1, 2, 2
        centers in six cycles and overflows a four-entry queue. A row 8 or 9 cycles after the last one overflows it
@@ -51,44 +51,44 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
      - high
      - Five-entry queues. With either lane count, a row fewer than 12 cycles after the last accepted row is dropped
        and counted as an overrun.
-     - PENDING
+     - bench run ``hits`` with two and three filter lanes (all ten odd centers every bin; rows 1, 8, 9 and 11 cycles apart)
    * - DR-6
      - E0 accepted and stalled by ro_ready low, E1 cleared, E2 and E3 started: a fifth pretrigger finds EB1 free
        but a ring pointer at EB0, which still holds unread data.
      - medium
      - Buffers are allocated from a free mask, and a four-entry queue of buffer numbers keeps arrival order for
        decisions and readout.
-     - PENDING
+     - bench run ``queue`` (out-of-order frees with readout held by ro_ready)
    * - DR-7
      - scan_en and test_mode registered at their pins sit on a chain, so the first shift edge loads scan_en from the
        previous bit, and a shifted test_mode bit releases the reset bypass.
      - medium
      - scan_en and test_mode are buffered unregistered and held by case analysis in each mode.
-     - PENDING
+     - scan_en and test_mode unregistered in rtl/tpp.v; case analysis in constraints/func.sdc and shift.sdc; scan shift simulation not written yet (open)
    * - DR-8
      - Channels of 110 um between facing SRAM pairs carry about 350 signals over 784 um, which takes over 80% of the
        Metal3 and Metal5 tracks before pin escapes, flops and hold cells.
      - high
      - Channels start at 150 um and open at both ends, onto a west street for the BIST bus and an east street for
        the write and readout buses; the height is confirmed at global route.
-     - PENDING
+     - trial global route of the first placement (runs/r02)
    * - DR-9
      - SRAM input hold is 0.92 to 1.05 ns at the slow corner (0.36 to 0.41 ns fast), so a BIST register 5 um from
        A_BIST_DIN has about -0.75 ns of hold slack.
      - medium
      - One or two delay cells and an antenna diode are budgeted per SRAM input launched near its pin and counted
        in the channel size.
-     - PENDING
+     - hold at both corners in the sign-off run, not reached yet (open)
    * - DR-10
      - POS0 and POS1 turned by 90 degrees put their Metal4 supply pins parallel to the Metal5 straps, so no via
        reaches them.
      - medium
      - The position SRAMs stay in R0 or MX, with their hit lane above or below.
-     - PENDING
+     - scripts/check_floorplan.tcl (orientation R0 or MX), seen to fail on a macro turned by 90 degrees
    * - DR-11
      - A south band under the whole column is about 245 um high; with three filter lanes it runs at about 71%, and
        at 91% once the channels grow.
      - medium
      - The filter lanes move east of the column under the compute path; the south-west block holds only the APB
        front end, sequencer, BIST registers and write staging.
-     - PENDING
+     - placement of the first floorplan (runs/r02); the three-lane placement is not run yet (open)

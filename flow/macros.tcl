@@ -93,3 +93,28 @@ foreach channel_y0 [list [expr {$eb0_y + $event_height}] [expr {$eb2_y + $event_
   add_blockage [expr {$column_x + $event_width - $mouth}] $channel_y0 \
     [expr {$column_x + $event_width + $halo}] $channel_y1 1
 }
+
+# The event-buffer column is a fence for the event buffer and the BIST registers. Its channels only reach
+# the rest of the block through the two streets, because no vertical signal layer crosses an SRAM, so
+# other logic placed there would route over the macros.
+set fence_x0 $::core_x0
+set fence_x1 [expr {$column_x + $event_width + $east_street}]
+set fence_y0 [expr {$eb0_y - $halo}]
+set fence_y1 $::core_y1
+set region [odb::dbRegion_create $block event_buffer_column]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($fence_x0 * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+  [expr {round($fence_x1 * $dbu)}] [expr {round($fence_y1 * $dbu)}]
+set group [odb::dbGroup_create $region event_buffer_column]
+set members 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  if {[string match u_event_buffer/* [$inst getName]] || [string match u_bist/* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts [format "fence event_buffer_column (%.2f, %.2f) to (%.2f, %.2f), %d cells" \
+  $fence_x0 $fence_y0 $fence_x1 $fence_y1 $members]

@@ -175,6 +175,41 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
+# The next link of a chain: the scan input or scan_out port reached from a net, through the buffer trees
+# that repair puts on high-fanout nets and the delay cells of hold repair.
+proc chain_next {net port_name} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[lsearch -exact $seen $net] >= 0} {
+      continue
+    }
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} {
+        return [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return [list flop [$iterm getInst]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [$master getName]]} {
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return {}
+}
+
 set stitched 0
 set chains 0
 for {set i 0} {$i < 8} {incr i} {
@@ -183,23 +218,16 @@ for {set i 0} {$i < 8} {incr i} {
   set length 0
   set ended 0
   while {$net ne "NULL" && $length <= $scan_flops} {
-    set next "NULL"
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$i\]"} {
-        set ended 1
-      }
-    }
-    if {$ended} {
+    set link [chain_next $net "scan_out\[$i\]"]
+    if {[lindex $link 0] eq "port"} {
+      set ended 1
       break
     }
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [[[$iterm getInst] findITerm Q] getNet]
-        incr length
-        break
-      }
+    if {[lindex $link 0] ne "flop"} {
+      break
     }
-    set net $next
+    incr length
+    set net [[[lindex $link 1] findITerm Q] getNet]
   }
   if {$ended && $length > 0} {
     incr chains
