@@ -37,7 +37,7 @@ groute: place
 
 flow-ci:
 	$(ORFS) do-3_3_place_gp
-	TPP_ODB=$(RESULTS)/3_3_place_gp.odb TPP_LOGS=$(LOGS) TPP_SDC=$(CURDIR)/constraints/flow.sdc \
+	TPP_ODB=$(RESULTS)/3_3_place_gp.odb TPP_LOGS=$(LOGS) TPP_SDC=$(CURDIR)/constraints/func.sdc \
 		$(OPENROAD) scripts/flow_ci.tcl
 	$(MAKE) --no-print-directory check-floorplan TPP_ODB=$(RESULTS)/3_3_place_gp.odb
 

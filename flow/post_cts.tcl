@@ -7,3 +7,6 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# repair buffers get their supply pins
+global_connect

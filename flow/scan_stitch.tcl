@@ -160,3 +160,6 @@ foreach chain $chains {
   incr index
 }
 odb::dbIntProperty_create $block tpp_scan_chains [llength $chains]
+
+# port buffers added by global placement get their supply pins
+global_connect

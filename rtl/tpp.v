@@ -277,15 +277,13 @@ module tpp #(
     // hit lanes
     wire        acc_enable;
     wire [1:0]  acc_event;
-    wire [4:0]  rf_rd0_center;
+    wire [17:0] rf_rd0_select;
     wire [95:0] rf_rd0_entry;
-    wire        rf_wr0_en;
-    wire [4:0]  rf_wr0_center;
+    wire [8:0]  rf_wr0_select;
     wire [95:0] rf_wr0_entry;
-    wire [4:0]  rf_rd1_center;
+    wire [19:0] rf_rd1_select;
     wire [95:0] rf_rd1_entry;
-    wire        rf_wr1_en;
-    wire [4:0]  rf_wr1_center;
+    wire [9:0]  rf_wr1_select;
     wire [95:0] rf_wr1_entry;
     wire        hit0_active;
     wire        hit1_active;
@@ -312,10 +310,9 @@ module tpp #(
         .cfg_q1_last    (cfg_q1_last),
         .acc_enable     (acc_enable),
         .acc_event      (acc_event),
-        .rf_rd_center   (rf_rd0_center),
+        .rf_rd_select   (rf_rd0_select),
         .rf_rd_entry    (rf_rd0_entry),
-        .rf_wr_en       (rf_wr0_en),
-        .rf_wr_center   (rf_wr0_center),
+        .rf_wr_select   (rf_wr0_select),
         .rf_wr_entry    (rf_wr0_entry),
         .tbl_men        (tbl_men),
         .tbl_wen        (tbl_wen),
@@ -355,10 +352,9 @@ module tpp #(
         .cfg_q1_last    (cfg_q1_last),
         .acc_enable     (acc_enable),
         .acc_event      (acc_event),
-        .rf_rd_center   (rf_rd1_center),
+        .rf_rd_select   (rf_rd1_select),
         .rf_rd_entry    (rf_rd1_entry),
-        .rf_wr_en       (rf_wr1_en),
-        .rf_wr_center   (rf_wr1_center),
+        .rf_wr_select   (rf_wr1_select),
         .rf_wr_entry    (rf_wr1_entry),
         .tbl_men        (tbl_men & tbl_wen),
         .tbl_wen        (tbl_wen),
@@ -377,7 +373,7 @@ module tpp #(
 
     // register file
     wire         regfile_clear;
-    wire [4:0]   rf_rd2_center;
+    wire [18:0]  rf_rd2_select;
     wire [95:0]  rf_rd2_entry;
     wire [113:0] counts;
 
@@ -386,17 +382,15 @@ module tpp #(
         .rst_n      (rst_clk_n),
         .scan_en    (scan_en),
         .clear      (regfile_clear),
-        .wr0_en     (rf_wr0_en),
-        .wr0_center (rf_wr0_center),
+        .wr0_select (rf_wr0_select),
         .wr0_entry  (rf_wr0_entry),
-        .wr1_en     (rf_wr1_en),
-        .wr1_center (rf_wr1_center),
+        .wr1_select (rf_wr1_select),
         .wr1_entry  (rf_wr1_entry),
-        .rd0_center (rf_rd0_center),
+        .rd0_select (rf_rd0_select),
         .rd0_entry  (rf_rd0_entry),
-        .rd1_center (rf_rd1_center),
+        .rd1_select (rf_rd1_select),
         .rd1_entry  (rf_rd1_entry),
-        .rd2_center (rf_rd2_center),
+        .rd2_select (rf_rd2_select),
         .rd2_entry  (rf_rd2_entry),
         .counts     (counts)
     );
@@ -417,7 +411,7 @@ module tpp #(
         .evt_buffer   (evt_buffer),
         .evt_bins     (evt_bins),
         .evt_number   (evt_number),
-        .rd_center    (rf_rd2_center),
+        .rd_select    (rf_rd2_select),
         .rd_entry     (rf_rd2_entry),
         .cand_ready   (cand_ready),
         .cand_data    (cand_data),

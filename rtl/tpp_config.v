@@ -79,74 +79,116 @@ module tpp_config (
 
     wire serve = req_sync & armed;
 
-    // address decode
-    wire [9:0] word = req_addr[11:2];
-    wire [4:0] index = word[4:0];
-    wire is_nl = word[9:5] == 5'd1;
-    wire is_chan = (word[9:5] == 5'd2) & (index <= 5'd20);
-    wire is_pos = word[9:8] == 2'd1;
-    wire pos_refused = table_lock | bist_on;
+    // request capture
+    // The pclk side holds address, data and direction until the acknowledge returns. They are copied
+    // once, in the first cycle of the synchronized request, so that only these loads see the crossing.
+    reg        bus_valid;
+    reg [9:0]  bus_word;
+    reg [29:0] bus_wdata;
+    reg        bus_write;
 
-    reg [31:0] read_value;
-    reg        mapped;
-    reg        read_only;
-
-    always @(*) begin
-        read_value = 32'd0;
-        mapped = 1'b1;
-        read_only = 1'b0;
-        case (word)
-            10'd0: begin
-                read_value = 32'h54505031;
-                read_only = 1'b1;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bus_valid <= 1'b0;
+            bus_word <= 10'd0;
+            bus_wdata <= 30'd0;
+            bus_write <= 1'b0;
+        end else begin
+            bus_valid <= serve;
+            if (serve) begin
+                bus_word <= req_addr;
+                bus_wdata <= req_wdata;
+                bus_write <= req_write;
             end
-            10'd1: read_value = {26'd0, cfg_nbins_m1};
-            10'd2: read_value = {10'd0, cfg_min_hits, 2'd0, cfg_threshold};
-            10'd3: read_value = {19'd0, cfg_fit_len_m1, 2'd0, cfg_fit_start};
-            10'd4: read_value = {2'd0, cfg_q1_last, 2'd0, cfg_q1_first, 2'd0, cfg_q0_last, 2'd0, cfg_q0_first};
-            10'd5: read_value = {3'd0, cfg_xtalk, cfg_lambda_short, cfg_lambda_long, cfg_alpha};
-            10'd8: begin
-                read_value = {20'd0, bist_on, reading, list_pending, acquiring, queued, free_mask, sb_busy};
-                read_only = 1'b1;
-            end
-            10'd9: begin
-                read_value = {16'd0, overruns};
-                read_only = 1'b1;
-            end
-            10'd10: begin
-                read_value = {16'd0, pretrig_ignored_count};
-                read_only = 1'b1;
-            end
-            10'd11: begin
-                read_value = {16'd0, decision_ignored_count};
-                read_only = 1'b1;
-            end
-            10'd12: begin
-                read_value = {16'd0, events};
-                read_only = 1'b1;
-            end
-            default: begin
-                if (is_nl)
-                    read_value = {25'd0, cfg_nl[7*index +: 7]};
-                else if (is_chan)
-                    read_value = {7'd0, cfg_gain[9*index +: 9], 4'd0, cfg_ped[12*index +: 12]};
-                else
-                    mapped = 1'b0;
-            end
-        endcase
+        end
     end
 
-    wire error = ~mapped | (req_write & read_only);
-    wire pos_access = serve & is_pos & ~pos_refused;
-    wire reg_write = serve & ~is_pos & req_write & ~error;
+    // address decode
+    wire [4:0] index = bus_word[4:0];
+    wire is_low = bus_word[9:4] == 6'd0;
+    wire is_nl = bus_word[9:5] == 5'd1;
+    wire is_chan = (bus_word[9:5] == 5'd2) & (index <= 5'd20);
+    wire is_pos = bus_word[9:8] == 2'd1;
+    wire is_config = is_low & (index >= 5'd1) & (index <= 5'd5);
+    wire is_status = is_low & ((index == 5'd0) | ((index >= 5'd8) & (index <= 5'd12)));
+    wire mapped = is_config | is_status | is_nl | is_chan;
 
-    // table access in the serving cycle, so that a pretrigger taken in the same cycle refuses it
+    reg        select_valid;
+    reg        select_pos;
+    reg        select_error;
+    reg [5:0]  select_config;
+    reg [4:0]  select_status;
+    reg [31:0] select_nl;
+    reg [20:0] select_chan;
+    integer    slot;
+    integer    entry;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_valid <= 1'b0;
+            select_pos <= 1'b0;
+            select_error <= 1'b0;
+            select_config <= 6'd0;
+            select_status <= 5'd0;
+            select_nl <= 32'd0;
+            select_chan <= 21'd0;
+        end else begin
+            select_valid <= bus_valid;
+            select_pos <= is_pos;
+            select_error <= ~mapped | (bus_write & is_status);
+            for (slot = 0; slot < 6; slot = slot + 1)
+                select_config[slot] <= is_low & (index == slot[4:0]);
+            for (slot = 0; slot < 5; slot = slot + 1)
+                select_status[slot] <= is_low & (index == slot[4:0] + 5'd8);
+            for (slot = 0; slot < 32; slot = slot + 1)
+                select_nl[slot] <= is_nl & (index == slot[4:0]);
+            for (slot = 0; slot < 21; slot = slot + 1)
+                select_chan[slot] <= is_chan & (index == slot[4:0]);
+        end
+    end
+
+    // read multiplexer
+    wire [31:0] ctrl_word = {26'd0, cfg_nbins_m1};
+    wire [31:0] cluster_word = {10'd0, cfg_min_hits, 2'd0, cfg_threshold};
+    wire [31:0] fit_word = {19'd0, cfg_fit_len_m1, 2'd0, cfg_fit_start};
+    wire [31:0] qwin_word = {2'd0, cfg_q1_last, 2'd0, cfg_q1_first, 2'd0, cfg_q0_last, 2'd0, cfg_q0_first};
+    wire [31:0] filter_word = {3'd0, cfg_xtalk, cfg_lambda_short, cfg_lambda_long, cfg_alpha};
+    wire [31:0] status_word = {20'd0, bist_on, reading, list_pending, acquiring, queued, free_mask, sb_busy};
+
+    reg [31:0] read_value;
+
+    always @(*) begin
+        read_value = {32{select_config[0]}} & 32'h54505031;
+        read_value = read_value | ({32{select_config[1]}} & ctrl_word);
+        read_value = read_value | ({32{select_config[2]}} & cluster_word);
+        read_value = read_value | ({32{select_config[3]}} & fit_word);
+        read_value = read_value | ({32{select_config[4]}} & qwin_word);
+        read_value = read_value | ({32{select_config[5]}} & filter_word);
+        read_value = read_value | ({32{select_status[0]}} & status_word);
+        read_value = read_value | ({32{select_status[1]}} & {16'd0, overruns});
+        read_value = read_value | ({32{select_status[2]}} & {16'd0, pretrig_ignored_count});
+        read_value = read_value | ({32{select_status[3]}} & {16'd0, decision_ignored_count});
+        read_value = read_value | ({32{select_status[4]}} & {16'd0, events});
+        for (entry = 0; entry < 32; entry = entry + 1)
+            read_value = read_value | ({32{select_nl[entry]}} & {25'd0, cfg_nl[7*entry +: 7]});
+        for (entry = 0; entry < 21; entry = entry + 1) begin
+            read_value[11:0] = read_value[11:0] | ({12{select_chan[entry]}} & cfg_ped[12*entry +: 12]);
+            read_value[24:16] = read_value[24:16] | ({9{select_chan[entry]}} & cfg_gain[9*entry +: 9]);
+        end
+    end
+
+    wire pos_refused = table_lock | bist_on;
+    wire pos_access = select_valid & select_pos & ~pos_refused;
+    wire reg_write = select_valid & ~select_pos & bus_write & ~select_error;
+
+    // table access in the same cycle as the lock test, so that a pretrigger taken in that cycle refuses it
     assign tbl_men = pos_access;
-    assign tbl_wen = req_write;
-    assign tbl_addr = word[7:0];
-    assign tbl_wdata = req_wdata[15:0];
+    assign tbl_wen = bus_write;
+    assign tbl_addr = bus_word[7:0];
+    assign tbl_wdata = bus_wdata[15:0];
 
     // handshake
+    // An answer is dropped if the request fell meanwhile, which a reset of the pclk side can do.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed <= 1'b0;
@@ -156,7 +198,7 @@ module tpp_config (
             pos_read1 <= 1'b0;
             pos_read2 <= 1'b0;
         end else begin
-            pos_read1 <= pos_access & ~req_write;
+            pos_read1 <= pos_access & ~bus_write;
             pos_read2 <= pos_read1;
             if (!req_sync && warm[1])
                 armed <= 1'b1;
@@ -164,16 +206,15 @@ module tpp_config (
                 armed <= 1'b0;
             if (!req_sync) begin
                 ack <= 1'b0;
-            end else if (serve && is_pos) begin
-                ack <= req_write | pos_refused;
+            end else if (select_valid && select_pos) begin
+                ack <= (bus_write | pos_refused) & ~armed;
                 ack_err <= pos_refused;
                 ack_rdata <= 32'd0;
-            end else if (serve) begin
-                ack <= 1'b1;
-                ack_err <= error;
-                ack_rdata <= (error | req_write) ? 32'd0 : read_value;
+            end else if (select_valid) begin
+                ack <= ~armed;
+                ack_err <= select_error;
+                ack_rdata <= (select_error | bus_write) ? 32'd0 : read_value;
             end else if (pos_read2) begin
-                // a request dropped by a reset meanwhile is not answered
                 ack <= ~armed;
                 ack_rdata <= {16'd0, pos_rdata};
             end
@@ -203,43 +244,39 @@ module tpp_config (
             for (k = 0; k < 21; k = k + 1)
                 cfg_gain[9*k +: 9] <= 9'd256;
         end else if (reg_write) begin
-            case (word)
-                10'd1: begin
-                    cfg_nbins_m1 <= req_wdata[5:0];
+            if (select_config[1]) begin
+                cfg_nbins_m1 <= bus_wdata[5:0];
+            end
+            if (select_config[2]) begin
+                cfg_threshold <= bus_wdata[13:0];
+                cfg_min_hits <= bus_wdata[21:16];
+            end
+            if (select_config[3]) begin
+                cfg_fit_start <= bus_wdata[5:0];
+                cfg_fit_len_m1 <= bus_wdata[12:8];
+            end
+            if (select_config[4]) begin
+                cfg_q0_first <= bus_wdata[5:0];
+                cfg_q0_last <= bus_wdata[13:8];
+                cfg_q1_first <= bus_wdata[21:16];
+                cfg_q1_last <= bus_wdata[29:24];
+            end
+            if (select_config[5]) begin
+                cfg_alpha <= bus_wdata[7:0];
+                cfg_lambda_long <= bus_wdata[15:8];
+                cfg_lambda_short <= bus_wdata[23:16];
+                cfg_xtalk <= bus_wdata[28:24];
+            end
+            for (k = 0; k < 32; k = k + 1) begin
+                if (select_nl[k])
+                    cfg_nl[7*k +: 7] <= bus_wdata[6:0];
+            end
+            for (k = 0; k < 21; k = k + 1) begin
+                if (select_chan[k]) begin
+                    cfg_ped[12*k +: 12] <= bus_wdata[11:0];
+                    cfg_gain[9*k +: 9] <= bus_wdata[24:16];
                 end
-                10'd2: begin
-                    cfg_threshold <= req_wdata[13:0];
-                    cfg_min_hits <= req_wdata[21:16];
-                end
-                10'd3: begin
-                    cfg_fit_start <= req_wdata[5:0];
-                    cfg_fit_len_m1 <= req_wdata[12:8];
-                end
-                10'd4: begin
-                    cfg_q0_first <= req_wdata[5:0];
-                    cfg_q0_last <= req_wdata[13:8];
-                    cfg_q1_first <= req_wdata[21:16];
-                    cfg_q1_last <= req_wdata[29:24];
-                end
-                10'd5: begin
-                    cfg_alpha <= req_wdata[7:0];
-                    cfg_lambda_long <= req_wdata[15:8];
-                    cfg_lambda_short <= req_wdata[23:16];
-                    cfg_xtalk <= req_wdata[28:24];
-                end
-                default: begin
-                    for (k = 0; k < 32; k = k + 1) begin
-                        if (is_nl && index == k)
-                            cfg_nl[7*k +: 7] <= req_wdata[6:0];
-                    end
-                    for (k = 0; k < 21; k = k + 1) begin
-                        if (!is_nl && index == k) begin
-                            cfg_ped[12*k +: 12] <= req_wdata[11:0];
-                            cfg_gain[9*k +: 9] <= req_wdata[24:16];
-                        end
-                    end
-                end
-            endcase
+            end
         end
     end
 

@@ -9,7 +9,7 @@ module tpp_divider #(
     input  wire [11:0]           in_divisor,
     input  wire [PASS_WIDTH-1:0] in_pass,
     output reg                   out_valid,
-    output reg  [7:0]            out_quotient,
+    output reg  [7:0]            out_index,
     output reg  [PASS_WIDTH-1:0] out_pass,
     output wire                  busy
 );
@@ -158,18 +158,20 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // last digit, saturation and sign
+// The quotient leaves offset by 128, as the index of the position table, so
+// the table address needs no logic after this register.
 wire [1:0]  fourth_digit = radix4_digit({stage3_remainder, 2'b00}, stage3_divisor, stage3_triple);
 wire [6:0]  magnitude = stage3_saturate ? 7'd127 : {stage3_quotient, fourth_digit};
-wire [7:0]  negated = 8'd0 - {1'b0, magnitude};
+wire [7:0]  below = 8'd128 - {1'b0, magnitude};
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         out_valid <= 1'b0;
-        out_quotient <= 8'd0;
+        out_index <= 8'd0;
         out_pass <= {PASS_WIDTH{1'b0}};
     end else begin
         out_valid <= stage3_valid;
-        out_quotient <= stage3_negative ? negated : {1'b0, magnitude};
+        out_index <= stage3_negative ? below : {1'b1, magnitude};
         out_pass <= stage3_pass;
     end
 end

@@ -107,27 +107,50 @@ wire [6:0]  nl_value = cfg_nl[7*raw_sample[9:5] +: 7];
 wire [11:0] nl_sum = {2'b00, raw_sample} + {{5{nl_value[6]}}, nl_value};
 wire [9:0]  linear = nl_sum[11] ? 10'd0 : (nl_sum[10] ? 10'd1023 : nl_sum[9:0]);
 
-reg        lin_valid;
-reg [4:0]  lin_index;
-reg [9:0]  lin_sample;
-reg [8:0]  lin_tag;
+reg             lin_valid;
+reg [4:0]       lin_index;
+reg [STEPS-1:0] lin_select;
+reg [9:0]       lin_sample;
+reg [8:0]       lin_tag;
+integer         step;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         lin_valid <= 1'b0;
         lin_index <= 5'd0;
+        lin_select <= {STEPS{1'b0}};
         lin_sample <= 10'd0;
         lin_tag <= 9'd0;
     end else begin
         lin_valid <= raw_valid;
         lin_index <= raw_index;
+        for (step = 0; step < STEPS; step = step + 1)
+            lin_select[step] <= (raw_index == step[4:0]);
         lin_sample <= linear;
         lin_tag <= raw_tag;
     end
 end
 
 // pedestal, gain and tail state read
-wire [11:0] pedestal = lane_ped[12*lin_index +: 12];
+reg [11:0] pedestal;
+reg [8:0]  gain;
+reg [15:0] long_read;
+reg [15:0] short_read;
+integer    slot;
+
+always @(*) begin
+    pedestal = 12'd0;
+    gain = 9'd0;
+    long_read = 16'd0;
+    short_read = 16'd0;
+    for (slot = 0; slot < STEPS; slot = slot + 1) begin
+        pedestal = pedestal | ({12{lin_select[slot]}} & lane_ped[12*slot +: 12]);
+        gain = gain | ({9{lin_select[slot]}} & lane_gain[9*slot +: 9]);
+        long_read = long_read | ({16{lin_select[slot]}} & long_bank[16*slot +: 16]);
+        short_read = short_read | ({16{lin_select[slot]}} & short_bank[16*slot +: 16]);
+    end
+end
+
 wire [12:0] ped_diff = {1'b0, lin_sample, 2'b00} - {1'b0, pedestal};
 
 reg        ped_valid;
@@ -150,8 +173,8 @@ always @(posedge clk or negedge rst_n) begin
         ped_index <= lin_index;
         ped_sample <= ped_diff[12] ? 12'd0 : ped_diff[11:0];
         ped_tag <= lin_tag;
-        ped_gain <= lane_gain[9*lin_index +: 9];
-        ped_tail_sum <= long_bank[16*lin_index +: 16] + short_bank[16*lin_index +: 16];
+        ped_gain <= gain;
+        ped_tail_sum <= long_read + short_read;
     end
 end
 
@@ -213,30 +236,48 @@ assign tag_active = (raw_valid && raw_tag[8])
 // tail state update
 // The state of a channel is written back four cycles after its y. Rows are at least 12 cycles
 // apart, so the next sample of the channel reads it in the pedestal stage five cycles later at the earliest.
-reg        add_valid;
-reg [4:0]  add_index;
-reg [11:0] add_sample;
-reg [19:0] add_product;
+reg             add_valid;
+reg [4:0]       add_index;
+reg [STEPS-1:0] add_select;
+reg [11:0]      add_sample;
+reg [19:0]      add_product;
+integer         position;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         add_valid <= 1'b0;
         add_index <= 5'd0;
+        add_select <= {STEPS{1'b0}};
         add_sample <= 12'd0;
         add_product <= 20'd0;
     end else begin
         add_valid <= out_valid;
         add_index <= out_index;
+        for (position = 0; position < STEPS; position = position + 1)
+            add_select[position] <= (out_index == position[4:0]);
         add_sample <= out_sample;
         add_product <= cfg_alpha * out_sample;
     end
 end
 
+reg [15:0] long_state_read;
+reg [15:0] short_state_read;
+integer    entry;
+
+always @(*) begin
+    long_state_read = 16'd0;
+    short_state_read = 16'd0;
+    for (entry = 0; entry < STEPS; entry = entry + 1) begin
+        long_state_read = long_state_read | ({16{add_select[entry]}} & long_bank[16*entry +: 16]);
+        short_state_read = short_state_read | ({16{add_select[entry]}} & short_bank[16*entry +: 16]);
+    end
+end
+
 // (256 - ALPHA) * y is taken as 256 * y - ALPHA * y, and SL + ((x + 8) >> 4) as (16 * SL + x + 8) >> 4
-assign long_term = {1'b0, long_bank[16*add_index +: 16], 4'd0}
+assign long_term = {1'b0, long_state_read, 4'd0}
                  + {1'b0, add_product}
                  + 21'd8;
-assign short_term = {1'b0, short_bank[16*add_index +: 16], 4'd0}
+assign short_term = {1'b0, short_state_read, 4'd0}
                   + {1'b0, add_sample, 8'd0}
                   - {1'b0, add_product}
                   + 21'd8;

@@ -3,28 +3,26 @@ module tpp_fit_regfile (
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         clear,
-    input  wire         wr0_en,
-    input  wire [4:0]   wr0_center,
+    input  wire [8:0]   wr0_select,
     input  wire [95:0]  wr0_entry,
-    input  wire         wr1_en,
-    input  wire [4:0]   wr1_center,
+    input  wire [9:0]   wr1_select,
     input  wire [95:0]  wr1_entry,
-    // the parity bit of a bank read is implied by the bank
-    // verilator lint_off UNUSEDSIGNAL
-    input  wire [4:0]   rd0_center,
-    // verilator lint_on UNUSEDSIGNAL
-    output wire [95:0]  rd0_entry,
-    // verilator lint_off UNUSEDSIGNAL
-    input  wire [4:0]   rd1_center,
-    // verilator lint_on UNUSEDSIGNAL
-    output wire [95:0]  rd1_entry,
-    input  wire [4:0]   rd2_center,
-    output wire [95:0]  rd2_entry,
+    input  wire [17:0]  rd0_select,
+    output reg  [95:0]  rd0_entry,
+    input  wire [19:0]  rd1_select,
+    output reg  [95:0]  rd1_entry,
+    input  wire [18:0]  rd2_select,
+    output reg  [95:0]  rd2_entry,
     output wire [113:0] counts
 );
 
-// entry c at [96c +: 96], c = 1 to 19
-wire [20*96-1:0] entries;
+// Centers are numbered 1 to 19. The even bank holds centers 2 to 18 and the
+// odd bank centers 1 to 19, center c in slot (c - 1) / 2 of its bank. Every
+// select is one-hot (or zero) and registered by its user. A bank read select
+// comes in two copies, for the lower and the upper half of the entry.
+
+// entry c at [96(c-1) +: 96]
+wire [19*96-1:0] entries;
 
 // write data per bank
 wire [95:0] even_data = clear ? {96{1'b0}} : wr0_entry;
@@ -34,12 +32,17 @@ genvar center;
 
 generate
     for (center = 1; center <= 19; center = center + 1) begin : g_entry
-        localparam [4:0] CENTER = center;
+        localparam SLOT = (center - 1) / 2;
+        localparam EVEN = (center % 2) == 0;
         reg  [95:0] entry;
         wire        entry_clk;
+        wire        write;
 
-        // even centers belong to write port 0, odd centers to write port 1
-        wire write = (center % 2 == 0) ? wr0_en && wr0_center == CENTER : wr1_en && wr1_center == CENTER;
+        if (EVEN) begin : g_even
+            assign write = wr0_select[SLOT];
+        end else begin : g_odd
+            assign write = wr1_select[SLOT];
+        end
 
         // Each entry has its own clock gate, so a flop needs no load multiplexer
         // and every entry of a bank shares the bank's write data.
@@ -53,32 +56,34 @@ generate
         always @(posedge entry_clk or negedge rst_n) begin
             if (!rst_n)
                 entry <= {96{1'b0}};
+            else if (EVEN)
+                entry <= even_data;
             else
-                entry <= (center % 2 == 0) ? even_data : odd_data;
+                entry <= odd_data;
         end
 
-        assign entries[center*96 +: 96] = entry;
+        assign entries[(center-1)*96 +: 96] = entry;
         assign counts[(center-1)*6 +: 6] = entry[5:0];
     end
 endgenerate
 
-// Index 0 of a read port is never used. It repeats a real entry so that no
-// constant enters the read multiplexers.
-assign entries[0 +: 96] = entries[96 +: 96];
+// read ports, AND-OR of the one-hot selects
+integer slot;
 
-// banks, index = center / 2
-wire [10*96-1:0] even_bank;
-wire [10*96-1:0] odd_bank;
-
-generate
-    for (center = 0; center < 10; center = center + 1) begin : g_bank
-        assign even_bank[center*96 +: 96] = entries[(center == 0 ? 2 : 2*center)*96 +: 96];
-        assign odd_bank[center*96 +: 96] = entries[(2*center+1)*96 +: 96];
+always @* begin
+    rd0_entry = {96{1'b0}};
+    rd1_entry = {96{1'b0}};
+    rd2_entry = {96{1'b0}};
+    for (slot = 0; slot < 9; slot = slot + 1) begin
+        rd0_entry[47:0] = rd0_entry[47:0] | ({48{rd0_select[slot]}} & entries[(2*slot+1)*96 +: 48]);
+        rd0_entry[95:48] = rd0_entry[95:48] | ({48{rd0_select[9+slot]}} & entries[(2*slot+1)*96+48 +: 48]);
     end
-endgenerate
-
-assign rd0_entry = even_bank[rd0_center[4:1]*96 +: 96];
-assign rd1_entry = odd_bank[rd1_center[4:1]*96 +: 96];
-assign rd2_entry = entries[rd2_center*96 +: 96];
+    for (slot = 0; slot < 10; slot = slot + 1) begin
+        rd1_entry[47:0] = rd1_entry[47:0] | ({48{rd1_select[slot]}} & entries[(2*slot)*96 +: 48]);
+        rd1_entry[95:48] = rd1_entry[95:48] | ({48{rd1_select[10+slot]}} & entries[(2*slot)*96+48 +: 48]);
+    end
+    for (slot = 0; slot < 19; slot = slot + 1)
+        rd2_entry = rd2_entry | ({96{rd2_select[slot]}} & entries[slot*96 +: 96]);
+end
 
 endmodule

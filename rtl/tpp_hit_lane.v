@@ -2,47 +2,50 @@ module tpp_hit_lane #(
     parameter PARITY = 0,
     parameter SLOTS = 1
 ) (
-    input  wire                clk,
-    input  wire                gclk,
-    input  wire                rst_n,
-    input  wire                scan_en,
-    input  wire [SLOTS-1:0]    hit_valid,
-    input  wire [SLOTS*5-1:0]  hit_center,
-    input  wire [SLOTS*12-1:0] hit_left,
-    input  wire [SLOTS*12-1:0] hit_mid,
-    input  wire [SLOTS*12-1:0] hit_right,
-    input  wire [8:0]          hit_tag,
-    input  wire [5:0]          cfg_fit_start,
-    input  wire [4:0]          cfg_fit_len_m1,
-    input  wire [5:0]          cfg_q0_first,
-    input  wire [5:0]          cfg_q0_last,
-    input  wire [5:0]          cfg_q1_first,
-    input  wire [5:0]          cfg_q1_last,
-    input  wire                acc_enable,
-    input  wire [1:0]          acc_event,
-    output wire [4:0]          rf_rd_center,
-    input  wire [95:0]         rf_rd_entry,
-    output wire                rf_wr_en,
-    output wire [4:0]          rf_wr_center,
-    output wire [95:0]         rf_wr_entry,
-    input  wire                tbl_men,
-    input  wire                tbl_wen,
-    input  wire [7:0]          tbl_addr,
-    input  wire [15:0]         tbl_wdata,
-    input  wire                bist_en,
-    input  wire                bist_men,
-    input  wire                bist_wen,
-    input  wire                bist_ren,
-    input  wire [7:0]          bist_addr,
-    input  wire [15:0]         bist_din,
-    input  wire [15:0]         bist_bm,
-    output wire [15:0]         pos_rdata,
-    output wire                tag_active
+    input  wire                 clk,
+    input  wire                 gclk,
+    input  wire                 rst_n,
+    input  wire                 scan_en,
+    input  wire [SLOTS-1:0]     hit_valid,
+    input  wire [SLOTS*5-1:0]   hit_center,
+    input  wire [SLOTS*12-1:0]  hit_left,
+    input  wire [SLOTS*12-1:0]  hit_mid,
+    input  wire [SLOTS*12-1:0]  hit_right,
+    input  wire [8:0]           hit_tag,
+    input  wire [5:0]           cfg_fit_start,
+    input  wire [4:0]           cfg_fit_len_m1,
+    input  wire [5:0]           cfg_q0_first,
+    input  wire [5:0]           cfg_q0_last,
+    input  wire [5:0]           cfg_q1_first,
+    input  wire [5:0]           cfg_q1_last,
+    input  wire                 acc_enable,
+    input  wire [1:0]           acc_event,
+    output wire [2*PARITY+17:0] rf_rd_select,
+    input  wire [95:0]          rf_rd_entry,
+    output wire [PARITY+8:0]    rf_wr_select,
+    output wire [95:0]          rf_wr_entry,
+    input  wire                 tbl_men,
+    input  wire                 tbl_wen,
+    input  wire [7:0]           tbl_addr,
+    input  wire [15:0]          tbl_wdata,
+    input  wire                 bist_en,
+    input  wire                 bist_men,
+    input  wire                 bist_wen,
+    input  wire                 bist_ren,
+    input  wire [7:0]           bist_addr,
+    input  wire [15:0]          bist_din,
+    input  wire [15:0]          bist_bm,
+    output wire [15:0]          pos_rdata,
+    output wire                 tag_active
 );
 
 localparam DEPTH = 5;
 localparam HIT_BITS = 48;
 localparam [0:0] PARITY_BIT = PARITY;
+
+// bank slot s holds center 2s + 2 (even) or 2s + 1 (odd)
+localparam ENTRIES = PARITY + 9;
+localparam FIRST = 1 - PARITY;
 
 genvar slot;
 genvar index;
@@ -84,10 +87,11 @@ endgenerate
 // An arriving hit bypasses an empty queue and goes straight to the difference
 // stage, so the queue adds no latency with two filter lanes.
 reg  [2:0]                queue_count;
+reg                       queue_filled;
 wire [DEPTH*HIT_BITS-1:0] queue_hit;
 wire [3:0]                waiting = {1'b0, queue_count} + {2'b00, arrival_count};
 wire                      head_valid = waiting != 4'd0;
-wire [HIT_BITS-1:0]       head_hit = queue_count != 3'd0 ? queue_hit[0 +: HIT_BITS] : arrival_first;
+wire [HIT_BITS-1:0]       head_hit = queue_filled ? queue_hit[0 +: HIT_BITS] : arrival_first;
 
 generate
     for (index = 0; index < DEPTH; index = index + 1) begin : g_queue
@@ -117,11 +121,16 @@ generate
     end
 endgenerate
 
+// queue_filled is queue_count != 0 in a flop of its own, for the head
+// multiplexer
 always @(posedge gclk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
         queue_count <= 3'd0;
-    else if (head_valid)
+        queue_filled <= 1'b0;
+    end else if (head_valid) begin
         queue_count <= waiting[2:0] - 3'd1;
+        queue_filled <= waiting[2:0] != 3'd1;
+    end
 end
 
 // differences and charge
@@ -167,7 +176,7 @@ end
 
 // quotient
 wire        quotient_valid;
-wire [7:0]  quotient;
+wire [7:0]  lookup_address;
 wire [11:0] quotient_charge;
 wire [3:0]  quotient_center;
 wire [7:0]  quotient_tag;
@@ -184,24 +193,23 @@ tpp_divider #(
     .in_divisor   (diff_mid),
     .in_pass      ({diff_charge, diff_center, diff_tag}),
     .out_valid    (quotient_valid),
-    .out_quotient (quotient),
+    .out_index    (lookup_address),
     .out_pass     ({quotient_charge, quotient_center, quotient_tag}),
     .busy         (divider_busy)
 );
 
 // position table
-// Table accesses from the configuration take the port; they are refused while
-// any hit of an event is in the lane, so no lookup is lost.
-wire [7:0] lookup_address = {~quotient[7], quotient[6:0]};
-
+// Table accesses are refused while a hit of an event is in the lane, so they
+// never meet a lookup. The registered lookup valid therefore picks the address
+// and the table enable stays out of the address path.
 tpp_sram_256x16 u_pos (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .men       (tbl_men | quotient_valid),
-    .wen       (tbl_men & tbl_wen),
-    .ren       (tbl_men ? ~tbl_wen : quotient_valid),
-    .addr      (tbl_men ? tbl_addr : lookup_address),
+    .wen       (tbl_wen & ~quotient_valid),
+    .ren       (quotient_valid | ~tbl_wen),
+    .addr      (quotient_valid ? lookup_address : tbl_addr),
     .din       (tbl_wdata),
     .rdata     (pos_rdata),
     .bist_en   (bist_en),
@@ -283,31 +291,50 @@ always @(posedge gclk or negedge rst_n) begin
 end
 
 // fit terms, pos_rdata holds the position word of this hit
-wire signed [5:0]  position = word_in_fit ? pos_rdata[5:0] : 6'd0;
+// The offset is already zero outside the fit window, so only the terms in y
+// alone need a mask, applied after the product.
+wire signed [5:0]  position = pos_rdata[5:0];
 wire signed [5:0]  offset = {1'b0, word_offset};
 wire signed [10:0] product_xy = offset * position;
 wire signed [10:0] product_yy = position * position;
 wire        [9:0]  product_xx = word_offset * word_offset;
 
-reg         term_valid;
-reg  [3:0]  term_center;
-reg  [1:0]  term_event;
-reg         term_any;
-reg         term_count;
-reg  [4:0]  term_x;
-reg  [9:0]  term_xx;
-reg  [5:0]  term_y;
-reg  [10:0] term_xy;
-reg  [10:0] term_yy;
-reg  [11:0] term_charge0;
-reg  [11:0] term_charge1;
+// bank slot of the hit, and the slot to write
+// The write select carries the accumulation check, so the clock gate of every
+// entry is driven from a flop. The check is made a cycle ahead of the update,
+// which is safe because acc_enable and acc_event change only while the lane is
+// empty, or on an abort, whose register file is never sent.
+wire               word_accepted = word_valid & (word_in_fit | word_in_q0 | word_in_q1) & acc_enable
+                                 & (word_event == acc_event);
+wire [ENTRIES-1:0] word_select;
+wire [ENTRIES-1:0] word_write;
+
+generate
+    for (index = 0; index < ENTRIES; index = index + 1) begin : g_select
+        localparam [3:0] CENTER = index + FIRST;
+
+        assign word_select[index] = word_valid && word_center == CENTER;
+        assign word_write[index] = word_accepted && word_center == CENTER;
+    end
+endgenerate
+
+reg                term_valid;
+reg  [ENTRIES-1:0] term_select;
+reg  [ENTRIES-1:0] term_write;
+reg                term_count;
+reg  [4:0]         term_x;
+reg  [9:0]         term_xx;
+reg  [5:0]         term_y;
+reg  [10:0]        term_xy;
+reg  [10:0]        term_yy;
+reg  [11:0]        term_charge0;
+reg  [11:0]        term_charge1;
 
 always @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
         term_valid <= 1'b0;
-        term_center <= 4'd0;
-        term_event <= 2'd0;
-        term_any <= 1'b0;
+        term_select <= {ENTRIES{1'b0}};
+        term_write <= {ENTRIES{1'b0}};
         term_count <= 1'b0;
         term_x <= 5'd0;
         term_xx <= 10'd0;
@@ -318,15 +345,14 @@ always @(posedge gclk or negedge rst_n) begin
         term_charge1 <= 12'd0;
     end else begin
         term_valid <= word_valid;
-        term_center <= word_center;
-        term_event <= word_event;
-        term_any <= word_in_fit | word_in_q0 | word_in_q1;
+        term_select <= word_select;
+        term_write <= word_write;
         term_count <= word_in_fit;
         term_x <= word_offset;
         term_xx <= product_xx;
-        term_y <= position;
+        term_y <= word_in_fit ? position : 6'd0;
         term_xy <= product_xy;
-        term_yy <= product_yy;
+        term_yy <= word_in_fit ? product_yy : 11'd0;
         term_charge0 <= word_in_q0 ? word_charge : 12'd0;
         term_charge1 <= word_in_q1 ? word_charge : 12'd0;
     end
@@ -354,9 +380,11 @@ wire [10:0] new_sum_y = old_sum_y + {{5{term_y[5]}}, term_y};
 wire [14:0] new_sum_xy = old_sum_xy + {{4{term_xy[10]}}, term_xy};
 wire [15:0] new_sum_yy = old_sum_yy + {5'd0, term_yy};
 
-assign rf_rd_center = {term_center, PARITY_BIT};
-assign rf_wr_center = {term_center, PARITY_BIT};
-assign rf_wr_en = term_valid & term_any & acc_enable & (term_event == acc_event);
+// The upper half of the entry is read through the write select. Both flops
+// hold the same slot whenever the entry is written, which is the only time the
+// read matters, and each drives half the read multiplexer.
+assign rf_rd_select = {term_write, term_select};
+assign rf_wr_select = term_write;
 assign rf_wr_entry = {new_sum_yy,
                       new_sum_xy,
                       new_sum_y,
@@ -366,7 +394,9 @@ assign rf_wr_entry = {new_sum_yy,
                       new_charge0,
                       new_count};
 
-assign tag_active = (|slot_valid) | (queue_count != 3'd0) | diff_valid | divider_busy | access_valid
-                  | word_valid | term_valid;
+// While the queue holds a hit, another hit entered the difference stage at the
+// last edge, so diff_valid covers the queue and the queue count stays off this
+// flag.
+assign tag_active = (|slot_valid) | diff_valid | divider_busy | access_valid | word_valid | term_valid;
 
 endmodule

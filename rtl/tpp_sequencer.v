@@ -73,8 +73,22 @@ module tpp_sequencer (
     reg [3:0]  free;
     reg [23:0] buffer_nbins_m1;
 
+    // tagged samples in the pipeline
+    // The units' flags are registered once and every decision uses the copy, so the drain is seen a cycle
+    // late. A row accepted during acquisition raises the flag in its action cycle, so the copy already
+    // covers the cycle after acquisition ends.
+    reg pipeline_tagged;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pipeline_tagged <= 1'b0;
+        end else begin
+            pipeline_tagged <= tag_active;
+        end
+    end
+
     // taking condition
-    wire ready = (free != 4'd0) & ~acquiring & ~list_pending & ~tag_active & ~bist_on;
+    wire ready = (free != 4'd0) & ~acquiring & ~list_pending & ~pipeline_tagged & ~bist_on;
     wire take = sb_pretrig_q & ready;
 
     reg [1:0] new_buffer;
@@ -157,7 +171,7 @@ module tpp_sequencer (
         free_next = free_decided;
         if (take) begin
             for (slot = 0; slot < 4; slot = slot + 1) begin
-                if (count_decided[1:0] == slot)
+                if (count_decided[1:0] == slot[1:0])
                     queue_next[2*slot +: 2] = new_buffer;
             end
             free_next = free_decided & ~(4'b0001 << new_buffer);
@@ -203,7 +217,7 @@ module tpp_sequencer (
                 evt_number <= events;
                 events <= events + 16'd1;
                 for (entry = 0; entry < 4; entry = entry + 1) begin
-                    if (new_buffer == entry)
+                    if (new_buffer == entry[1:0])
                         buffer_nbins_m1[6*entry +: 6] <= cfg_nbins_m1;
                 end
             end else begin
@@ -219,7 +233,7 @@ module tpp_sequencer (
     assign wr_buffer = event_buffer;
 
     // candidate list
-    wire list_ready = list_pending & ~list_started & ~tag_active;
+    wire list_ready = list_pending & ~list_started & ~pipeline_tagged;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -268,9 +282,9 @@ module tpp_sequencer (
     assign rd_bins = {1'b0, buffer_nbins_m1[6*queue[1:0] +: 6]} + 7'd1;
 
     // the processing clock runs from the pretrigger until the list is sent and the pipeline is empty
-    assign proc_enable = take | acquiring | list_pending | regfile_clear | tag_active;
+    assign proc_enable = take | acquiring | list_pending | regfile_clear | pipeline_tagged;
 
-    assign table_lock = take | acquiring | tag_active;
+    assign table_lock = take | acquiring | pipeline_tagged;
     assign free_mask = free;
     assign queued = queue_count;
 

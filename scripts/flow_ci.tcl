@@ -23,13 +23,26 @@ puts $sdc_log
 set unmatched [regexp -all -line {^Warning: .*not found} $sdc_log]
 result [expr {$unmatched == 0}] sdc_objects "$unmatched constraints match nothing"
 
-# no unconstrained endpoint, unclocked register or loop
+# no unconstrained endpoint, unclocked register, loop or clock conflict
 with_output_to_variable setup_log {
-  check_setup -verbose
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 }
 puts $setup_log
 set warnings [regexp -all -line {^Warning: } $setup_log]
 result [expr {$warnings == 0}] check_setup "$warnings warnings"
+
+# the only inputs without an input delay are the clocks and the asynchronous resets
+with_output_to_variable delay_log {
+  check_setup -verbose -no_input_delay
+}
+set missing {}
+foreach line [split $delay_log "\n"] {
+  set port [string trim $line]
+  if {[llength [get_ports -quiet $port]] == 1 && $port ni {clk pclk rst_n presetn}} {
+    lappend missing $port
+  }
+}
+result [expr {[llength $missing] == 0}] input_delays "inputs without a delay besides clocks and resets: $missing"
 
 # SRAMs placed, inside the core, apart
 set block [ord::get_db_block]

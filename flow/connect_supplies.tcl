@@ -1,0 +1,2 @@
+# cells added by this stage (port and repair buffers) get their supply pins
+global_connect
