@@ -4,9 +4,9 @@ set sdc_dir [file dirname [file normalize [info script]]]
 
 source $sdc_dir/clocks.sdc
 
-# functional mode
+# functional mode: scan shifting is off
 set_case_analysis 0 [get_ports scan_en]
-# functional mode
+# functional mode: the reset synchronizers are in use
 set_case_analysis 0 [get_ports test_mode]
 
 source $sdc_dir/boundary.sdc

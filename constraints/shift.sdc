@@ -4,9 +4,9 @@ set sdc_dir [file dirname [file normalize [info script]]]
 
 source $sdc_dir/clocks.sdc
 
-# scan shift mode
+# scan shift mode: every chain shifts
 set_case_analysis 1 [get_ports scan_en]
-# scan shift mode
+# scan shift mode: the reset pins bypass the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 source $sdc_dir/boundary.sdc

@@ -292,12 +292,14 @@ with two filter lanes:
      - 28
    * - register-file update
      - 29
+   * - drain seen (registered)
+     - 30
    * - ranking
-     - 31
-   * - first candidate word at the port
      - 32
+   * - first candidate word at the port
+     - 33
    * - fourth candidate word at the port
-     - 35
+     - 36
 
 With ``ro_ready`` held high, the readout sends one word per cycle once started.
 

@@ -96,9 +96,10 @@ foreach channel_y0 [list [expr {$eb0_y + $event_height}] [expr {$eb2_y + $event_
 
 # The event-buffer column is a fence for the event buffer and the BIST registers. Its channels only reach
 # the rest of the block through the two streets, because no vertical signal layer crosses an SRAM, so
-# other logic placed there would route over the macros.
-set fence_x0 $::core_x0
-set fence_x1 [expr {$column_x + $event_width + $east_street}]
+# other logic placed there would route over the macros. The streets stay outside the fence, where the
+# port buffers of the BIST and readout pins must stand.
+set fence_x0 [expr {$column_x - $halo}]
+set fence_x1 [expr {$column_x + $event_width + $halo}]
 set fence_y0 [expr {$eb0_y - $halo}]
 set fence_y1 $::core_y1
 set region [odb::dbRegion_create $block event_buffer_column]
