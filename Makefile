@@ -75,3 +75,12 @@ bench-lanes3:
 
 early-ci:
 	signoff run signoff/tpp.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/early
+
+.PHONY: place-timing
+# placed timing after the flow's post-placement repair, functional mode, slow corner
+place-timing: place
+	$(ORFS) place_repair_timing
+	mkdir -p $(WORK_HOME)/place_timing
+	TPP_ODB=$(RESULTS)/3_6_place_repair_timing.odb TPP_OUT=$(WORK_HOME)/place_timing FLOW_HOME=$(FLOW_HOME) \
+		$(OPENROAD) scripts/placed_timing.tcl | tee $(WORK_HOME)/place_timing/summary.txt
+	python3 scripts/slack_by_unit.py $(WORK_HOME)/place_timing/endpoints.txt | tee -a $(WORK_HOME)/place_timing/summary.txt

@@ -98,9 +98,11 @@ foreach channel_y0 [list [expr {$eb0_y + $event_height}] [expr {$eb2_y + $event_
 # the rest of the block through the two streets, because no vertical signal layer crosses an SRAM, so
 # other logic placed there would route over the macros. The streets stay outside the fence, where the
 # port buffers of the BIST and readout pins must stand.
-set fence_x0 [expr {$column_x - $halo}]
-set fence_x1 [expr {$column_x + $event_width + $halo}]
-set fence_y0 [expr {$eb0_y - $halo}]
+# edges on whole sites and rows, or the legaliser finds cells off the site grid at the fence's edge
+set row_height 3.78
+set fence_x0 [expr {$::core_x0 + floor(($column_x - $halo - $::core_x0) / $site_width) * $site_width}]
+set fence_x1 [expr {$::core_x0 + ceil(($column_x + $event_width + $halo - $::core_x0) / $site_width) * $site_width}]
+set fence_y0 [expr {$::core_y0 + floor(($eb0_y - $halo - $::core_y0) / $row_height) * $row_height}]
 set fence_y1 $::core_y1
 set region [odb::dbRegion_create $block event_buffer_column]
 $region setRegionType EXCLUSIVE

@@ -163,3 +163,5 @@ odb::dbIntProperty_create $block tpp_scan_chains [llength $chains]
 
 # port buffers added by global placement get their supply pins
 global_connect
+
+source [file dirname [info script]]/release_fence.tcl
