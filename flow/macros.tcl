@@ -94,10 +94,11 @@ foreach channel_y0 [list [expr {$eb0_y + $event_height}] [expr {$eb2_y + $event_
     [expr {$column_x + $event_width + $halo}] $channel_y1 1
 }
 
-# The event-buffer column is a fence for the event buffer and the BIST registers. Its channels only reach
-# the rest of the block through the two streets, because no vertical signal layer crosses an SRAM, so
-# other logic placed there would route over the macros. The streets stay outside the fence, where the
-# port buffers of the BIST and readout pins must stand.
+# The event-buffer column is a fence for the SRAM wrappers, which hold the capture registers and the
+# memory enables next to their macros. Its channels only reach the rest of the block through the two
+# streets, because no vertical signal layer crosses an SRAM, so other logic placed there would route over
+# the macros. The read and write multiplexers, the readout stage and the BIST registers stay outside, in
+# the streets and the south-west block, where the buses can turn.
 # edges on whole sites and rows, or the legaliser finds cells off the site grid at the fence's edge
 set row_height 3.78
 set fence_x0 [expr {$::core_x0 + floor(($column_x - $halo - $::core_x0) / $site_width) * $site_width}]
@@ -114,10 +115,29 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     continue
   }
-  if {[string match u_event_buffer/* [$inst getName]] || [string match u_bist/* [$inst getName]]} {
+  if {[string match u_event_buffer/u_eb?/* [$inst getName]]} {
     $group addInst $inst
     incr members
   }
 }
 puts [format "fence event_buffer_column (%.2f, %.2f) to (%.2f, %.2f), %d cells" \
   $fence_x0 $fence_y0 $fence_x1 $fence_y1 $members]
+
+# The filter lanes and their configuration tables stand east of the column, under the compute path, as
+# the plan puts them. Left free, the placer filled the south-west block with filter lane 0, whose nets
+# then crossed EB0 northwards where no vertical layer runs.
+set east_x0 [expr {$::core_x0 + ceil(($column_x + $event_width + $east_street - $::core_x0) / $site_width) * $site_width}]
+set region [odb::dbRegion_create $block compute_east]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($east_x0 * $dbu)}] [expr {round($::core_y0 * $dbu)}] \
+  [expr {round($::core_x1 * $dbu)}] [expr {round($::core_y1 * $dbu)}]
+set group [odb::dbGroup_create $region compute_east]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match g_filter* [$inst getName]] || [string match u_config/* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts [format "region compute_east (%.2f, %.2f) to (%.2f, %.2f), %d cells" \
+  $east_x0 $::core_y0 $::core_x1 $::core_y1 $members]

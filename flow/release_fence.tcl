@@ -1,12 +1,14 @@
-# The fence has steered global placement. Repair and clock buffers join no group, and the legaliser
-# rejected the ones that landed inside it (DPL-0033 with site and overlap faults at the fence), so the
-# fence ends here and legalisation keeps every cell near its global place.
+# The regions have steered global placement. Repair and clock buffers join no group, and the legaliser
+# rejected the ones that landed inside the exclusive fence (DPL-0033 with site and overlap faults at its
+# edge), so the regions end here and legalisation keeps every cell near its global place.
 set block [ord::get_db_block]
-set group [$block findGroup event_buffer_column]
-set region [$block findRegion event_buffer_column]
-if {$group ne "NULL"} {
-  odb::dbGroup_destroy $group
-}
-if {$region ne "NULL"} {
-  odb::dbRegion_destroy $region
+foreach name {event_buffer_column compute_east} {
+  set group [$block findGroup $name]
+  if {$group ne "NULL"} {
+    odb::dbGroup_destroy $group
+  }
+  set region [$block findRegion $name]
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
 }
