@@ -2,7 +2,8 @@
 Run 05: only the SRAM wrappers fenced, 2 lanes
 ==========================================
 
-Commit of this record, same RTL as run 04. The exclusive fence over the column holds only the SRAM wrappers
+Commit 1299676 with the wrapper-only fence that commit aabb2bb holds (its compute_east region came after
+this run); the RTL is that of run 04. The exclusive fence over the column holds only the SRAM wrappers
 (856 cells: capture registers, clock gates and memory enables); the event buffer's multiplexers, readout
 stage and the BIST registers were free.
 
