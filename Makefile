@@ -36,7 +36,7 @@ groute: place
 		$(OPENROAD) flow/trial_route.tcl 2>&1 | tee $(WORK_HOME)/trial_route/trial_route.log
 
 flow-ci:
-	$(ORFS) do-3_3_place_gp
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	TPP_ODB=$(RESULTS)/3_3_place_gp.odb TPP_LOGS=$(LOGS) TPP_SDC=$(CURDIR)/constraints/func.sdc \
 		$(OPENROAD) scripts/flow_ci.tcl
 	$(MAKE) --no-print-directory check-floorplan TPP_ODB=$(RESULTS)/3_3_place_gp.odb

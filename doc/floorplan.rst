@@ -31,8 +31,8 @@ RM_IHPSG13_1P_256x16_c2_bm_bist         2          236.8 x 118.78   56,254
 total                                                               428,976
 ======================================  =========  ===============  ==========
 
-With the planned 600,000 um2 of cells the core is 1,917.12 by 960.12 um (254 rows) and the die adds a
-10 um margin on each side for the pins. The check accepts a utilization of 0.56 +- 0.005 from the recorded
+The two-lane netlist of run 04 has 701,736 um2 of cells, which gives a core of 2,009.28 by 1,001.70 um
+(265 rows) at a utilization of 0.5618; the die adds a 10 um margin on each side for the pins. The check accepts a utilization of 0.56 +- 0.005 from the recorded
 synthesized area and an aspect ratio of 2 +- 0.1. The core must be at least 100 um taller than the
 event-buffer column, or the floorplan stops.
 
@@ -54,12 +54,13 @@ channel B                       150
 EB3 (u_eb3)        R0           118.78  south, into channel B
 =================  ===========  ======  ==================================
 
-The column is 4 x 118.78 + 2 x 150 + 20 = 795.12 um high and 784.48 um wide. The instances are
+The column is 4 x 118.78 + 2 x 150 + 20 = 795.12 um high and 784.48 um wide, which leaves a south-west
+block of 206 um under it in the two-lane core. The instances are
 ``u_event_buffer/u_ebN/u_macro``. Each channel holds the capture registers, the hold-delay cells and the
 BIST logic of its pair, and opens west onto the 60 um west street, which carries the BIST bus, and east onto
 a 60 um east street, which carries the write and readout buses. The gap lies between two edges without pins
-and holds only the keep-outs. Under the column, a south-west block of 165 um (at the planned size) holds the
-APB front end, the sequencer, the BIST registers and the write staging.
+and holds only the keep-outs. The south-west block under the column holds the APB front end, the sequencer,
+the BIST registers and the write staging.
 
 The position tables ``u_hit_laneN/u_pos/u_macro`` are placed in MX with their tops at 45% of the core
 height, at 30% and 70% of the width east of the east street, so that their pins face the hit lanes above
@@ -69,21 +70,35 @@ the Metal5 straps.
 Every SRAM has a hard placement keep-out of 10 um. Soft blockages 40 um deep cover both mouths of each
 channel, because the placer would otherwise pack logic where the channel's wires enter.
 
+Two regions steer global placement and are removed before legalisation, because repair buffers join no
+group and the legaliser rejects them inside an exclusive fence:
+
+- an exclusive fence over the column and its channels holds the SRAM wrappers (capture registers, clock
+  gates and memory enables) and keeps all other logic out of the channels, which reach the rest of the
+  block only through the streets because no vertical signal layer crosses an SRAM;
+- a region east of the east street holds the compute path (row register, filter lanes, configuration
+  tables, crosstalk, cluster finder, hit lanes, register file and selector). The placer keeps other cells
+  out of a region, so the APB front end, the sequencer, the BIST registers, the event buffer's staging and
+  readout stage and the reset synchronizers fill the south-west block and the streets. Left free, the placer
+  had put filter lane 0 and the configuration tables under the column, and their nets crossed EB0.
+
+The runs that led to them are recorded in runs/ (runs 02, 04 and 05).
+
 Pins
 ----
 
 Pins are spread evenly over their span, on whole tracks of Metal2 (north and south, 0.48 um) and Metal3
 (west, 0.42 um). The pitch is the largest whole number of tracks that fits the span. The figures are those
-at the planned size.
+of the two-lane floorplan (run 06).
 
 ==============================  =====  ===========================================  =====  ==========
 ports                           edge   span                                         count  pitch (um)
 ==============================  =====  ===========================================  =====  ==========
-adc_valid, adc_row[209:0]       south  east street to 20 um short of the east edge  211    4.32
+adc_valid, adc_row[209:0]       south  east street to 20 um short of the east edge  211    4.80
 ro_*                            north  over the east street                         67     0.96
-cand_*                          north  last 80% of the region east of the street    131    5.76
+cand_*                          north  last 80% of the region east of the street    131    6.24
 bist_*                          west   along the column                             207    3.36
-sb_*, scan_*, test_mode, clk,   west   under the column                             107    0.84
+sb_*, scan_*, test_mode, clk,   west   under the column                             107    1.26
 rst_n, pclk, presetn, APB
 ==============================  =====  ===========================================  =====  ==========
 
