@@ -122,37 +122,3 @@ foreach inst [$block getInsts] {
 }
 puts [format "fence event_buffer_column (%.2f, %.2f) to (%.2f, %.2f), %d cells" \
   $fence_x0 $fence_y0 $fence_x1 $fence_y1 $members]
-
-# The compute path stands east of the column, as the plan places it: from the row register at the south
-# pins through the filter lanes, crosstalk, cluster finder, hit lanes and register file to the selector
-# under the candidate pins. Left free, the placer filled the south-west block with filter lane 0 and the
-# configuration tables, whose nets then crossed EB0 northwards where no vertical layer runs. The placer
-# keeps non-members out of a region, so only the units of the south-west block and the streets stay outside:
-# the APB front end, the sequencer, the BIST registers, the event buffer's staging and readout stage, and
-# the reset synchronizers.
-set east_x0 [expr {$::core_x0 + ceil(($column_x + $event_width + $east_street - $::core_x0) / $site_width) * $site_width}]
-set region [odb::dbRegion_create $block compute_east]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($east_x0 * $dbu)}] [expr {round($::core_y0 * $dbu)}] \
-  [expr {round($::core_x1 * $dbu)}] [expr {round($::core_y1 * $dbu)}]
-set group [odb::dbGroup_create $region compute_east]
-set west_units {u_event_buffer/* u_bist/* u_sequencer/* u_apb/* u_rst_*}
-set members 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] getType] eq "BLOCK" || [$inst getGroup] ne "NULL" || [string first / $name] < 0} {
-    continue
-  }
-  set west 0
-  foreach pattern $west_units {
-    if {[string match $pattern $name]} {
-      set west 1
-    }
-  }
-  if {!$west} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts [format "region compute_east (%.2f, %.2f) to (%.2f, %.2f), %d cells" \
-  $east_x0 $::core_y0 $::core_x1 $::core_y1 $members]

@@ -1,6 +1,7 @@
 # repair_timing can string dozens of rebuffer cells on a side path and then fail on it. Those chains are
-# removed and setup is repaired again; only named chain members are passed, because remove_buffers with
-# no argument would strip every buffer, the clock tree too.
+# removed and setup is repaired again by sizing alone, because buffering strung a new chain on the same
+# path (run 05). Only named chain members are passed, because remove_buffers with no argument would strip
+# every buffer, the clock tree too.
 set block [ord::get_db_block]
 set chain {}
 foreach inst [$block getInsts] {
@@ -16,7 +17,7 @@ puts "rebuffer chains: [llength $chain] chained buffers removed"
 if {[llength $chain] > 0} {
   remove_buffers {*}$chain
   estimate_parasitics -placement
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -skip_buffering
   detailed_placement
   estimate_parasitics -placement
   report_worst_slack -max
