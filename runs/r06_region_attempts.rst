@@ -26,5 +26,9 @@ Two attempts to keep the compute path east of the column with a placement region
 
 The density penalty of the region grew without bound from iteration 1,000 on (``1.63e+31`` at 2,070).
 
-Regions were dropped for the compute path. The next attempt caps the density of the south-west block with a
-partial placement blockage instead, so that the placer cannot fill it with a filter lane (run 07).
+A third attempt capped the south-west block at 35% with a partial placement blockage instead of a region.
+Global placement counted the whole blockage against the core (utilization 72.7% against a target density
+of 0.60) and diverged the same way (``GPL-0305``).
+
+All three were dropped: the compute path is placed freely beside the wrapper fence of run 05, and the
+filter-lane path that run 05 missed is mended after the post-placement repair instead (run 07).
