@@ -22,7 +22,7 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
      - high
      - The ready inputs drive the load enables of the output stages directly, leaving 3.2 ns after the 4.1 ns
        input budget and the uncertainty.
-     - bench runs ``stalls`` (random ready on both links) and ``workload``; ready-to-output paths in the placement record (runs/r02)
+     - bench runs ``stalls`` (random ready on both links) and ``workload``; ready-to-output paths in the placed timing (runs/r07)
    * - DR-2
      - Rows outside the event reach the sums: a row 5 cycles before the pretrigger writes the file after its clear,
        a row after end of drift changes the ranks during the list, and two rows of an aborted event land in the
@@ -71,7 +71,7 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
      - high
      - Channels start at 150 um and open at both ends, onto a west street for the BIST bus and an east street for
        the write and readout buses; the height is confirmed at global route.
-     - trial global route of the first placement (runs/r02)
+     - trial global routes of runs 02, 04 and 05 (runs/): the channels are clear once only the SRAM wrappers are fenced into them; overflow remains over EB0 from logic in the south-west block (open)
    * - DR-9
      - SRAM input hold is 0.92 to 1.05 ns at the slow corner (0.36 to 0.41 ns fast), so a BIST register 5 um from
        A_BIST_DIN has about -0.75 ns of hold slack.
@@ -91,4 +91,4 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
      - medium
      - The filter lanes move east of the column under the compute path; the south-west block holds only the APB
        front end, sequencer, BIST registers and write staging.
-     - placement of the first floorplan (runs/r02); the three-lane placement is not run yet (open)
+     - placement density maps with two and three lanes (runs/r04)

@@ -15,7 +15,12 @@ foreach inst [$block getInsts] {
 }
 puts "rebuffer chains: [llength $chain] chained buffers removed"
 if {[llength $chain] > 0} {
-  remove_buffers {*}$chain
+  # by object: remove_buffers does not find escaped names such as g_filter\[0\]
+  set cells {}
+  foreach name $chain {
+    lappend cells [get_cells $name]
+  }
+  remove_buffers {*}$cells
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100 -skip_buffering
   detailed_placement

@@ -78,3 +78,23 @@ the SRAMs between them, where no vertical layer runs.
 Fix that followed: only the SRAM wrappers (capture registers and memory enables) are fenced into the
 channels; the multiplexers, readout stage and BIST registers are placed in the streets and the south-west
 block, where the buses can turn (run 05).
+
+Density with both lane counts
+=============================
+
+``scripts/density_map.tcl`` on ``3_place.odb`` of this configuration, with two lanes and with three
+(``make place FILTER_LANES=3``), gives the cell area over the free area of each bin in percent, north row
+first; ``--`` would mark a bin that is all macro:
+
+::
+
+   two lanes, bins of 201 x 200 um          three lanes, bins of 207 x 206 um
+    36  47  47  43  51  52  72  68  71  66     33  49  48  41  51  52  76  65  59  68
+    38  53  53  50  58  62  70  52  59  70     36  47  47  37  62  67  77  51  54  69
+    28  36  32  22  53  45  69  63  45  65     28  46  42  26  51  59  65  50  42  65
+    36  43  41  24  48  45  47  54  43  59     47  41  39  30  56  60  41  45  47  63
+    58  57  64  61  63  51  58  67  58  57     55  64  75  67  54  67  54  65  60  48
+
+The south row under the column (the first four bins) holds 57 to 64% with two lanes and 55 to 75% with
+three, against the 71% and 91% that the design review worked out for a band that also held the filter
+lanes. The three-lane core is 2,070 by 1,036 um.
