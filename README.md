@@ -7,23 +7,30 @@ rows of up to four events are buffered in SRAM and read out after a level-1 acce
 in IHP SG13G2 with six SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for a
 133 MHz core clock.
 
-![tpp after placement (run 02)](doc/images/tpp_layout.png)
+![tpp after placement (run 07)](doc/images/tpp_layout.png)
 
-**Status: not signed off.** The design is placed; clock tree, routing and the sign-off run have not been
-done yet. The table gives what has been measured so far, with the run and commit that gave each figure.
+**Status: not signed off.** The full-size design is placed on its floorplan and meets the placed-timing
+bound of this stage; the clock tree, routing and the sign-off run have not been done. Figures come from the
+runs in runs/ at the commit named there.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV | 7.5 ns | placed WNS -8.32 ns before timing repair; RTL fixes under test | r02, d7637ae |
-| APB clock, scan shift | 25 ns, 40 ns | constrained (constraints/), not timed yet | |
-| hold, slow and fast corners | 0 ns slack | not timed yet | |
-| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | in constraints/ with at_mean_arrival | |
-| starting utilization | 56% | 56.15% at floorplan | r02, d7637ae |
-| outline | about 2:1 | 2,027.84 x 1,021.70 um die (core 2,007.84 x 1,001.70) | r02, d7637ae |
-| static IR drop | 3% per rail | estimate 1 mV (doc/floorplan.rst), not analysed | |
+| core clock, slow corner, 5% OCV, 225 ps | 7.5 ns | placed WNS -0.31 ns, TNS -2.01 ns (within the 5% bound of this stage; ideal clocks) | r07, 941fd91 |
+| hold, slow corner | 0 | +0.01 ns placed | r07, 941fd91 |
+| hold, fast corner | 0 | not timed yet | |
+| APB clock, scan shift | 25 ns, 40 ns | in constraints/; early sign-off check passes | r07, 941fd91 |
+| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | in constraints/ with at_mean_arrival; early check passes | r07, 941fd91 |
+| starting utilization | 56% | 56.18% at floorplan | r07, 941fd91 |
+| outline | about 2:1 | core 2,009.28 x 1,001.70 um, die 2,029.28 x 1,021.70 um | r07, 941fd91 |
+| static IR drop | 3% per rail | estimate about 1 mV (doc/floorplan.rst); not analysed | |
 | row interval | at most 12 cycles | 12 | bench workload |
-| candidate latency | at most 38 cycles | 36 (workload), 37 worst over the bench | bench |
-| cells | about 33,000 (estimate) | 47,376 logic cells with FILTER_LANES = 2 | r01, 38c5b42 |
+| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | bench |
+| cells | about 33,000 (estimate) | 47,376 logic cells with FILTER_LANES = 2 (52,839 with 3) | r01, 38c5b42 |
+| global-route overflow | none before detailed routing | 1,046 tiles, over EB0 | r07 (route of r05), 941fd91 |
+
+Open: the readout link's ready path (-0.31 ns), the overflow over EB0, the reset tree's margin, and all
+work after placement. Mutants: 27 of 30 caught, 18 of 20 in control logic (runs/r03_mutants.rst lists the
+survivors). Coverage has not been measured yet.
 
 ## Using it
 
