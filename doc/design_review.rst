@@ -71,7 +71,7 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
      - high
      - Channels start at 150 um and open at both ends, onto a west street for the BIST bus and an east street for
        the write and readout buses; the height is confirmed at global route.
-     - trial global routes of runs 02, 04 and 05 (runs/): the channels are clear once only the SRAM wrappers are fenced into them; overflow remains over EB0 from logic in the south-west block (open)
+     - trial global routes of runs 02, 04, 05 and 07 (runs/): the 150 um channels are clear once only the SRAM wrappers are fenced into them; 1,046 tiles of overflow remain over EB0 from logic in the south-west block (open)
    * - DR-9
      - SRAM input hold is 0.92 to 1.05 ns at the slow corner (0.36 to 0.41 ns fast), so a BIST register 5 um from
        A_BIST_DIN has about -0.75 ns of hold slack.
