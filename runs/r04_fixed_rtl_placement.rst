@@ -11,6 +11,12 @@ then read by ``scripts/placed_timing.tcl`` in the functional mode at the slow co
 .. image:: r04_placement.png
    :width: 600
 
+The CI gate on the globally placed database (``scripts/flow_ci.tcl``) first failed on the database of this
+configuration: ``FAIL supply_pins 1402 unconnected, for example output1033/VDD output1033/VSS``. The port
+buffers that global placement inserts, and later the repair buffers, had no supply connection, because the
+flow connects supplies only at its final report. The flow's hooks now run ``global_connect`` after global
+placement, after ``repair_design`` and after the clock tree.
+
 Two attempts before it failed in detailed placement, and the fence changed twice:
 
 - with the fence over both streets, the port buffers of the BIST and readout pins could not be legalised;
