@@ -59,7 +59,7 @@ variant under `build/flow3`. `build/` may be a link to a cache folder.
 | model/ | bit-exact reference model and its tests |
 | constraints/ | SDC by mode (`func`, `shift`) and the flow's SDC |
 | flow/ | ORFS configuration and the floorplan, pin, grid, scan and clock hooks |
-| scripts/ | project checks and report helpers |
+| scripts/ | project checks and report scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface, floorplan, integration notes, design review |
 | runs/ | table of runs and a record of each run that decided something |
