@@ -2,7 +2,9 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone. Each finding below was worked as a
+The plan was reviewed before design work against the requirements alone, and two later changes (the power
+grid without Metal5 straps over the logic, and the column fence during global placement) were reviewed the
+same way; their findings are DR-12 to DR-15. Each finding below was worked as a
 concrete failing case, the plan was changed, and the test or run named in the last column covers it. A run named
 there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded in ``runs/``.
 
@@ -92,3 +94,31 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
      - The filter lanes move east of the column under the compute path; the south-west block holds only the APB
        front end, sequencer, BIST registers and write staging.
      - placement density maps with two and three lanes (runs/r04)
+   * - DR-12
+     - Grid change. With TopMetal1 straps of each net 100.8 um apart, a row segment in the 60 um west street,
+       cut off by the core edge and an SRAM, can miss every strap of one net and float.
+     - high
+     - None needed in this layout: the rails under all 1,911 cells within 80 um of the west core edge carry
+       both nets, and check_power_grid finds every shape of VDD and VSS connected. The floorplan check does
+       not test it yet (open).
+     - run 07 database, checked by a scratch script and check_power_grid
+   * - DR-13
+     - Grid change. The SRAM's short VDD! pins on Metal4 (38.8 um tall) are reached only if the Metal5 VDD
+       straps over the SRAM are at most 37 um apart.
+     - low
+     - The macro grid repeats each net every 28.35 um.
+     - flow/pdn.tcl; grid check of the sign-off run, not reached yet (open)
+   * - DR-14
+     - Grid change. 4.0 um TopMetal1 straps carry 3.3 mA against a 60 mA limit while their via stacks block
+       about ten Metal2 and Metal4 tracks each, also in the streets.
+     - low
+     - Narrower straps (2.2 um) to be weighed against the sign-off drop analysis (open).
+     - not yet run
+   * - DR-15
+     - Fence change. With the read multiplexers outside the channels, the east street beside EB1, the gap and
+       EB2 must carry channel A's read data and channel B's write inputs, about 270 vertical signals on about
+       200 free Metal2 and Metal4 tracks.
+     - medium
+     - Put each channel's read multiplexer in the fence with its wrappers, or widen the east street; confirm at
+       global route (open). The 1,046 overflowed tiles of run 07 include this area.
+     - trial global route of run 07
