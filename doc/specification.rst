@@ -1,6 +1,6 @@
-======================================
+===================================
 yellowfin-TPP tracklet preprocessor
-======================================
+===================================
 
 The tracklet preprocessor (``tpp``) receives one row of 21 ADC samples per time bin, filters it, finds cluster
 centers and accumulates linear-fit sums for each of 19 pad centers while an event drifts. At the end of drift it

@@ -1,6 +1,6 @@
-=====================================
+======================================
 Run 01: first synthesis and lane count
-=====================================
+======================================
 
 Both lane counts were synthesized from commit 38c5b42 with the flow's settings (hierarchical synthesis,
 ``ABC_AREA = 1``, synthesis buffers removed), by ``make synth`` and ``make synth FILTER_LANES=3``. Cells are

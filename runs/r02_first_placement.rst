@@ -1,6 +1,6 @@
-===================================
+================================
 Run 02: first placement, 2 lanes
-===================================
+================================
 
 Commit d7637ae with the logic of 38c5b42, taken through ``make place`` (synthesis, floorplan, scan
 replacement and stitching, global placement, ``repair_design``, detailed placement), then a trial global

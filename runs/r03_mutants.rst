@@ -1,6 +1,6 @@
-=====================================
+============================================
 Run 03: mutants and the tests they asked for
-=====================================
+============================================
 
 ``signoff run signoff/tpp.toml --only mutants`` draws 30 mutants over all modules and 20 more in control
 logic, and needs 26 and 14 of them caught.

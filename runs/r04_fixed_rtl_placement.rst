@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 04: placement after the RTL fixes, 2 lanes
-=============================================
+==============================================
 
 Commit 1299676: the RTL of dd11ffb (registered one-hot selects, APB capture, registered drain flag), the
 flow SDC with test_mode held at 0 and no setup check from scan_en, and the event-buffer column as an

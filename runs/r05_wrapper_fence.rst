@@ -1,6 +1,6 @@
-==========================================
+==============================================
 Run 05: only the SRAM wrappers fenced, 2 lanes
-==========================================
+==============================================
 
 Commit 1299676 with the wrapper-only fence that commit aabb2bb holds (its compute_east region came after
 this run); the RTL is that of run 04. The exclusive fence over the column holds only the SRAM wrappers

@@ -1,6 +1,6 @@
-==============================================
+=============================================
 Run 06: regions for the compute path (failed)
-==============================================
+=============================================
 
 Two attempts to keep the compute path east of the column with a placement region, on the floorplan of run
 05, both stopped in global placement.

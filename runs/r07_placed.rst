@@ -1,6 +1,6 @@
-=================================================
+===================================================
 Run 07: placement of record for this stage, 2 lanes
-=================================================
+===================================================
 
 Commit 941fd91: the RTL of dd11ffb, the wrapper-only fence of run 05 for global placement, and the
 rebuffer-chain hook after the flow's post-placement repair. ``make place-timing`` (synthesis through
