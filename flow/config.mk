@@ -57,6 +57,10 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export TPP_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
+# Repair of slew and capacitance keeps 20% in hand for every stage's estimate: routed wires that detour
+# around the SRAMs came out longer than global route's, and left 372 slew and 154 capacitance misses (run 11).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.02
 
 # global route

@@ -469,6 +469,22 @@ module tpp #(
     wire        pretrig_ignored;
     wire [1:0]  decision_ignored;
 
+    // sb_taken: a started event, one cycle after the sequencer takes its pretrigger. Its register stands
+    // here, out of the sequencer, so that synthesis cannot merge it with regfile_clear, which has the
+    // same next state: merged, the one register sat by the register file, far from the west pins, and
+    // missed the output budget by 1.15 ns (run 11).
+    wire sb_take;
+    reg  sb_taken_q;
+
+    always @(posedge clk or negedge rst_clk_n) begin
+        if (!rst_clk_n)
+            sb_taken_q <= 1'b0;
+        else
+            sb_taken_q <= sb_take;
+    end
+
+    assign sb_taken = sb_taken_q;
+
     tpp_sequencer u_sequencer (
         .clk              (clk),
         .rst_n            (rst_clk_n),
@@ -476,7 +492,7 @@ module tpp #(
         .sb_accept        (sb_accept),
         .sb_clear         (sb_clear),
         .sb_busy          (sb_busy),
-        .sb_taken         (sb_taken),
+        .sb_take          (sb_take),
         .row_accept       (row_accept),
         .seq_tag          (seq_tag),
         .tag_active       (tag_active),

@@ -6,7 +6,7 @@ module tpp_sequencer (
     input  wire        sb_accept,
     input  wire        sb_clear,
     output reg         sb_busy,
-    output reg         sb_taken,
+    output wire        sb_take,
 
     input  wire        row_accept,
     output wire [8:0]  seq_tag,
@@ -91,6 +91,7 @@ module tpp_sequencer (
     // taking condition
     wire ready = (free != 4'd0) & ~acquiring & ~list_pending & ~pipeline_tagged & ~bist_on;
     wire take = sb_pretrig_q & ready;
+    assign sb_take = take;
 
     reg [1:0] new_buffer;
 
@@ -199,7 +200,6 @@ module tpp_sequencer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sb_busy <= 1'b1;
-            sb_taken <= 1'b0;
             acquiring <= 1'b0;
             bin <= 6'd0;
             event_nbins_m1 <= 6'd0;
@@ -210,7 +210,6 @@ module tpp_sequencer (
             buffer_nbins_m1 <= 24'd0;
         end else begin
             sb_busy <= ~ready;
-            sb_taken <= take;
             regfile_clear <= take;
             if (take) begin
                 acquiring <= 1'b1;
