@@ -10,12 +10,14 @@ endif
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/base
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/tpp/base
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/tpp/base
+# the routed design after the post-route repair round (make eco)
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/eco
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FILTER_LANES=$(FILTER_LANES) NUM_CORES=$(NUM_CORES)
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route finish groute flow-ci early check-floorplan check-floorplan-selftest
+.PHONY: synth floorplan place cts route finish eco groute flow-ci early check-floorplan check-floorplan-selftest
 
 synth:
 	$(ORFS) synth
@@ -34,6 +36,22 @@ route:
 
 finish:
 	$(ORFS) finish
+
+# one repair round on the routed database with extracted parasitics (flow/eco.tcl), then the flow's final
+# report and GDS of the eco variant
+eco: finish
+	rm -rf $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS)) \
+		$(subst /results/,/objects/,$(ECO_RESULTS))
+	TPP_ECO_FROM=$(RESULTS) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_0_eco_repaired.odb
+	TPP_ECO_FROM=$(RESULTS) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_route
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	test -f $(ECO_RESULTS)/6_final.gds
 
 MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk)
 MAX_ROUTING_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER = //p' flow/config.mk)
@@ -112,8 +130,8 @@ power-sources: floorplan
 
 # hand-off views; VIEWS_GDS= and VIEWS_PARASITICS=placement serve a placed database
 VIEWS ?= build/views
-VIEWS_ODB ?= $(RESULTS)/6_final.odb
-VIEWS_GDS ?= $(RESULTS)/6_final.gds
+VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
 VIEWS_PARASITICS ?= extract
 VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
 
@@ -153,7 +171,7 @@ views-selftest:
 .PHONY: scan-sim scan-sim-selftest four-state four-state-selftest
 
 # scan shift through every chain of a netlist written from the database
-SCAN_ODB ?= $(RESULTS)/6_final.odb
+SCAN_ODB ?= $(ECO_RESULTS)/6_final.odb
 SCAN_SIM = build/scan-sim
 
 scan-sim:

@@ -26,16 +26,21 @@ step() {
 }
 
 step flow make --no-print-directory finish NUM_CORES="$jobs"
-step floorplan-targets make --no-print-directory check-floorplan TPP_ODB=build/flow/results/ihp-sg13g2/tpp/base/6_final.odb
+step eco make --no-print-directory eco NUM_CORES="$jobs"
+# without a repaired database, the sign-off run judges the flow's own 6_final (and says so in its log)
+variant=eco
+[ -f build/flow/results/ihp-sg13g2/tpp/eco/6_final.gds ] || variant=base
+echo "sign-off run on the $variant database"
+step signoff signoff run signoff/tpp.toml -D variant=$variant -j "$jobs" --out build/signoff/tpp
+step floorplan-targets make --no-print-directory check-floorplan TPP_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step power-sources make --no-print-directory power-sources
 step clock-report make --no-print-directory clock-report
-step scan-shift make --no-print-directory scan-sim
-step scan-shift-selftest make --no-print-directory scan-sim-selftest
+step scan-shift make --no-print-directory scan-sim SCAN_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
+step scan-shift-selftest make --no-print-directory scan-sim-selftest SCAN_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step four-state make --no-print-directory four-state
 step four-state-selftest make --no-print-directory four-state-selftest
-step signoff signoff run signoff/tpp.toml -j "$jobs" --out build/signoff/tpp
-step views make --no-print-directory views
-step views-selftest make --no-print-directory views-selftest
+step views make --no-print-directory views VIEWS_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb VIEWS_GDS=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.gds
+step views-selftest make --no-print-directory views-selftest VIEWS_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

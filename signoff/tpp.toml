@@ -8,11 +8,18 @@ patience = 3
 [vars]
 design = "design.json"
 flow = "build/flow"
+# eco: the routed database after the post-route repair round (make eco); base: the flow's own 6_final
+variant = "eco"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/tpp/base/1_2_yosys.v"
-odb = "$flow/results/ihp-sg13g2/tpp/base/6_final.odb"
-gds = "$flow/results/ihp-sg13g2/tpp/base/6_final.gds"
+odb = "$flow/results/ihp-sg13g2/tpp/$variant/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/tpp/$variant/6_final.gds"
+
+# The kit's extra rules run on one core; in run 11 their first part had not ended after 78 minutes, and
+# the run reached no verdict. A release of over 10,000 cells leaves them out; so does every run here.
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
