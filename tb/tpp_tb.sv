@@ -692,6 +692,34 @@ module tpp_tb;
     end
   endtask
 
+  // rst_n between clk edges while sb_taken is high
+  task automatic reset_while_taken();
+    logic [7:0] flags;
+
+    flags = '0;
+    flags[DRIVE_PRETRIG] = 1'b1;
+    flags[DRIVE_IDLE_CHECK] = 1'b1;
+    flags[DRIVE_TAKEN] = 1'b1;
+    repeat (4) tick();
+    drive(flags, 0);
+    repeat (2) tick();
+    if (sb_taken !== 1'b1)
+      fail("sb_taken low in the cycle picked for the reset");
+
+    // checked before the next rising edge, at which even a register without reset would clear
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    if (sb_taken !== 1'b0 || sb_busy !== 1'b1 || cand_valid !== 1'b0 || ro_valid !== 1'b0)
+      fail($sformatf("outputs not reset before the clk edge: sb_taken %b sb_busy %b cand_valid %b ro_valid %b",
+                     sb_taken, sb_busy, cand_valid, ro_valid));
+
+    repeat (8) tick();
+    rst_n = 1'b1;
+    repeat (8) @(negedge pclk);
+    tick();
+  endtask
+
   task automatic report();
     if (last_row_cycles.size() != 0)
       fail($sformatf("%0d events reached end of drift without a candidate list", last_row_cycles.size()));
@@ -808,6 +836,8 @@ module tpp_tb;
     running = 1'b1;
     tick();
 
+    if (test == "resets")
+      reset_while_taken();
     run_program();
     report();
     $finish;
