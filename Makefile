@@ -10,8 +10,19 @@ endif
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/base
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/tpp/base
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/tpp/base
-# the routed design after the post-route repair round (make eco)
-ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/eco
+# the routed design after the post-route repair round (make eco); a second round takes ECO_FROM=eco and
+# ECO_VARIANT=eco2
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+# setup margin of the round's repair: the estimate for the nets that a round changes came out 0.3 ns
+# optimistic in run 13 (-0.53 ns estimated, -0.85 ns after routing and extraction)
+ECO_SETUP_MARGIN ?= 0.02
+# how the round estimates the nets it changes: global_routing, or placement (Steiner trees)
+ECO_ESTIMATE ?= global_routing
+# 1: size up the reset trees and put repeaters on slow clock nets first (flow/eco_trees.tcl)
+ECO_TREES ?= 0
+ECO_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(ECO_FROM)
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(ECO_VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) FILTER_LANES=$(FILTER_LANES) NUM_CORES=$(NUM_CORES)
@@ -42,15 +53,17 @@ finish:
 eco: finish
 	rm -rf $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS)) \
 		$(subst /results/,/objects/,$(ECO_RESULTS))
-	TPP_ECO_FROM=$(RESULTS) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	TPP_ECO_FROM=$(ECO_SOURCE) TPP_ECO_ESTIMATE=$(ECO_ESTIMATE) TPP_ECO_TREES=$(ECO_TREES) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_0_eco_repaired.odb
-	TPP_ECO_FROM=$(RESULTS) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	TPP_ECO_FROM=$(ECO_SOURCE) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_route
 	test -f $(ECO_RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report
-	$(ORFS) FLOW_VARIANT=eco do-gds
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	test -f $(ECO_RESULTS)/6_final.gds
 
 MIN_ROUTING_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' flow/config.mk)

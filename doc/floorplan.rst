@@ -145,8 +145,28 @@ the SRAMs and their keep-outs), and scan, repair and the clock tree add about 0.
 logic in its region while leaving room for the cells that repair adds. Timing-driven placement is off.
 The tracks are on the cells' own grid (0.48 um in x and
 0.42 um in y on Metal1 to Metal5). Placement sees a routing adjustment of 0.3 on Metal2 to Metal5, and the
-global router 0.65 on Metal2, 0.5 on Metal3 and 0.15 on Metal4 and Metal5. Signals use Metal2 to Metal5 and
-the cells' own Metal1.
+global router 0.5 on Metal2, 0.4 on Metal3, 0.15 on Metal4 and 0.05 on Metal5 (``flow/global_route.tcl``).
+Metal2 and Metal3 keep more tracks than usual because every net that passes an SRAM goes through a street
+or a channel (run 09 overflowed 137 tiles there at 0.65 and 0.5); Metal5 keeps nearly all of its tracks
+because the horizontal routes out of the channels between the event-buffer SRAMs all leave through the
+channels' east mouths, where run 12 overflowed 53 tiles by one track each at 0.15. Signals use Metal2 to
+Metal5 and the cells' own Metal1.
+
+Post-route repair
+-----------------
+
+The flow's last repair runs at global route, on estimated wires, and routed detours around the SRAMs are
+longer than the estimate (run 11 ended with 372 slew and 154 capacitance misses). ``make eco`` runs one
+repair round on the routed database: ``flow/eco.tcl`` reads the final report's extraction, routes every
+net globally so that the resizer can rebuffer along complete routes, repairs slew and capacitance (20%
+margin), setup and hold, legalises only new and resized cells, takes the wires off every net whose pins
+changed or moved and gives every other net its own guides back; ``flow/eco_route.tcl`` then routes those
+nets in a session of its own, repairs antennas and fills. The flow's final report and GDS steps run on the
+result (``build/flow/results/ihp-sg13g2/tpp/eco``), which is what the sign-off run judges. Two tool
+limits shaped it, both seen on a small block: after ``extract_parasitics`` in a session, the detailed
+router cannot read the wires back (DRT-1010, non-orthogonal wires), so no extraction runs before the
+database is written; and an incremental global route started on a loaded database holds only part of
+the routes, so rebuffering stops (RSZ-0074).
 
 Clock tree
 ----------

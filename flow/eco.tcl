@@ -32,27 +32,41 @@ set_global_routing_layer_adjustment Metal5 0.05
 
 set guides_before [eco_save_guides]
 
-# A fresh global route of every net, so that the resizer can rebuffer along complete routes (an
-# incremental route started on a loaded database holds only part of them: RSZ-0074), and nets that the
-# repair changes are estimated from it. Every other net keeps its extracted parasitics, read again on top.
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_before.rpt
-log_cmd estimate_parasitics -global_routing
-read_eco_spef $::env(TPP_ECO_FROM)/6_final.spef
-
 set keys_before [eco_net_keys]
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-log_cmd global_route -start_incremental
+# The reset trees and the slow clock nets, with TPP_ECO_TREES=1 only: run 14 took them from run 13's
+# repaired database, and its incremental route left 21 of the repair's new nets without guides.
+if { [env_var_equals TPP_ECO_TREES 1] } {
+  source [file dirname [info script]]/eco_trees.tcl
+}
 
-# Slew and capacitance first, with the flow's margins; then setup, then hold.
+# A fresh global route of every net, so that the resizer can rebuffer along complete routes (an
+# incremental route started on a loaded database holds only part of them: RSZ-0074), and nets that the
+# repair changes are estimated from it. Every other net keeps its extracted parasitics, read again on top.
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_before.rpt
+# TPP_ECO_ESTIMATE=placement estimates the changed nets from Steiner trees instead: in run 13's second
+# round, rebuffering along the global routes stopped on a net whose route reached one of its two pins
+# (RSZ-0074).
+if { [env_var_equals TPP_ECO_ESTIMATE placement] } {
+  log_cmd estimate_parasitics -placement
+} else {
+  log_cmd estimate_parasitics -global_routing
+}
+read_eco_spef $::env(TPP_ECO_FROM)/6_final.spef
+
+# Slew and capacitance first, with the flow's margins; then setup, then hold. As in the flow's own global
+# route step, the repair runs outside the incremental window, and the router takes the nets it changed as
+# dirty; with the repair inside the window, the incremental route overran an edge's usage (GRT-0228, run 13).
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
 # Legalise only the new and resized cells: the others are locked while the placer runs.
+log_cmd global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -70,6 +84,18 @@ foreach inst $locked {
 }
 check_placement -verbose
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# every net that the repair made must have guides, or the detailed router leaves it open (run 14)
+set unguided {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [llength [$net getGuides]] == 0
+       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    lappend unguided [$net getName]
+  }
+}
+if { [llength $unguided] > 0 } {
+  error "eco: [llength $unguided] nets have no guides: [lrange $unguided 0 9]"
+}
 
 # Route again every net whose pins changed or moved.
 set keys_after [eco_net_keys]

@@ -10,3 +10,6 @@ r08,d89d28a (east street 100 um only),2,placement and trial global route,,,,86,,
 r09,257c311 + c3077be settings,2,clock tree (stopped in global route),-0.54,-34.99,0.02,137,,,r09_first_tree.rst
 r10,51b5cae,2,clock tree (stopped in global route),-0.66,-65.36,0.02,3442,,,r10_region_adjustment.rst
 r11,7b42089,2,routed; sign-off run without verdict (DRC unfinished; misses in signoff/pending),-3.67,-858.9,-0.072,0,0,,r11_first_full_pass.rst
+r12,6c1f1d2,2,clock tree (stopped in global route: 53 overflowed tiles),,,,53,,,r12_metal5_overflow.rst
+r13,8f83150,2,routed and first post-route repair; sign-off FAIL (slack and clocks),-1.264,-147.6,-0.023,0,0,1002086,r13_post_route_repair.rst
+r14,8f83150 + eco_trees,2,second post-route repair round (stopped: 21 nets without guides),,,,,,,r14_second_repair_round.rst

@@ -3,6 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 jobs=${NUM_CORES:-8}
+# the router's result follows its thread count: run 13 built the flow at 12 threads and the repair at 6
+flow_cores=${FLOW_CORES:-12}
+eco_cores=${ECO_CORES:-6}
 mkdir -p build/signoff-steps
 
 passed=0
@@ -25,8 +28,8 @@ step() {
   fi
 }
 
-step flow make --no-print-directory finish NUM_CORES="$jobs"
-step eco make --no-print-directory eco NUM_CORES="$jobs"
+step flow make --no-print-directory finish NUM_CORES="$flow_cores"
+step eco make --no-print-directory eco NUM_CORES="$eco_cores"
 # without a repaired database, the sign-off run judges the flow's own 6_final (and says so in its log)
 variant=eco
 [ -f build/flow/results/ihp-sg13g2/tpp/eco/6_final.gds ] || variant=base
