@@ -66,21 +66,21 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
        previous bit, and a shifted test_mode bit releases the reset bypass.
      - medium
      - scan_en and test_mode are buffered unregistered and held by case analysis in each mode.
-     - scan_en and test_mode unregistered in rtl/tpp.v; case analysis in constraints/func.sdc and shift.sdc; scan shift simulation of the final netlist through all eight chains (``make scan-sim``, runs/r10)
+     - scan_en and test_mode unregistered in rtl/tpp.v; case analysis in constraints/func.sdc and shift.sdc; scan shift simulation of the final netlist through all eight chains (``make scan-sim``, run 13's repaired database)
    * - DR-8
      - Channels of 110 um between facing SRAM pairs carry about 350 signals over 784 um, which takes over 80% of the
        Metal3 and Metal5 tracks before pin escapes, flops and hold cells.
      - high
      - Channels start at 150 um and open at both ends, onto a west street for the BIST bus and an east street for
        the write and readout buses; the height is confirmed at global route.
-     - trial global routes of runs 02 to 08 and the global route of run 11 (runs/): the 150 um channels are clear once only the SRAM wrappers are fenced into them, and run 11 routed with no overflow and no router violation
+     - trial global routes of runs 02 to 08 and the global routes of runs 11 to 13 (runs/): the 150 um channels are clear once only the SRAM wrappers are fenced into them; run 12 overflowed their east mouths by one Metal5 track, and run 13, with Metal5 at 0.05, routed with no overflow and no router violation
    * - DR-9
      - SRAM input hold is 0.92 to 1.05 ns at the slow corner (0.36 to 0.41 ns fast), so a BIST register 5 um from
        A_BIST_DIN has about -0.75 ns of hold slack.
      - medium
      - One or two delay cells and an antenna diode are budgeted per SRAM input launched near its pin and counted
        in the channel size.
-     - hold at both corners in the sign-off run of run 11: five address pins of POS1 miss by up to 0.07 ns at the fast corner and one by 0.03 ns at the typical corner, every other SRAM input meets (open, signoff/pending)
+     - hold at every corner in the sign-off run of run 13, after its post-route repair: every SRAM input meets; one BIST input register (u_bist/sram_din[59]) misses by 0.023 ns at the fast corner (open, signoff/pending)
    * - DR-10
      - POS0 and POS1 turned by 90 degrees put their Metal4 supply pins parallel to the Metal5 straps, so no via
        reaches them.
@@ -100,13 +100,13 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
      - high
      - None needed in this layout: the rails under all 1,911 cells within 80 um of the west core edge carry
        both nets, and check_power_grid finds every shape of VDD and VSS connected.
-     - run 07 database, checked by a scratch script and check_power_grid; the sign-off grid check of run 11
+     - run 07 database, checked by a scratch script and check_power_grid; the sign-off grid checks of runs 11 and 13
    * - DR-13
      - Grid change. The SRAM's short VDD! pins on Metal4 (38.8 um tall) are reached only if the Metal5 VDD
        straps over the SRAM are at most 37 um apart.
      - low
      - The macro grid repeats each net every 28.35 um.
-     - flow/pdn.tcl; the sign-off grid and macros checks of run 11 (every SRAM supply pin reaches the grid)
+     - flow/pdn.tcl; the sign-off grid and macros checks of runs 11 and 13 (every SRAM supply pin reaches the grid)
    * - DR-14
      - Grid change. 4.0 um TopMetal1 straps carry 3.3 mA against a 60 mA limit while their via stacks block
        about ten Metal2 and Metal4 tracks each, also in the streets.
@@ -143,5 +143,6 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
        pretrigger tells the source which ones started, and the ``sb_busy`` rule excludes a pretrigger in the two
        cycles before.
      - ``sb_taken`` checked in every cycle of every bench run; bench run ``queue`` (pretriggers one and two cycles
-       after a taken one, during the drift and with the list pending); model test
-       ``test_ignored_pretrigger_gets_no_decision``
+       after a taken one, during the drift and with the list pending); bench run ``resets`` (reset asserted
+       between clk edges while ``sb_taken`` is high); model test ``test_ignored_pretrigger_gets_no_decision``;
+       its output budget in the sign-off run of run 13 (+1.54 ns, with a register of its own)

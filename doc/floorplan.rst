@@ -189,7 +189,21 @@ Each SRAM is the only sink of its own clock gate, which sits next to the macro, 
 the gate as a sink whose subtree adds the gate's delay. The capture registers of each SRAM hang on the
 ordinary register tree. ``scripts/clock_report.tcl`` (``make clock-report``) gives the insertion delay at
 every sink by kind, and each SRAM's clock pin against the mean of its capture registers, because the
-sign-off command counts only registers.
+sign-off command counts only registers. For run 13's tree (slow corner, placement parasitics):
+
+=================================  ======  ========  ========  ========
+sinks                              count   min ns    mean ns   max ns
+=================================  ======  ========  ========  ========
+clk registers on free branches     3,554   2.803     3.005     3.268
+clk registers behind clock gates   3,649   2.990     3.148     3.226
+clk SRAM clock pins                6       3.146     3.182     3.255
+pclk registers                     91      0.639     0.646     0.653
+=================================  ======  ========  ========  ========
+
+Each SRAM's clock pin arrives 0.07 to 0.27 ns after the mean of its capture registers. The tree has 2,176
+buffers and no net drives more than 8 loads. After routing, 26 of the tree's nets reach some loads with
+over 0.25 ns of slew at the slow corner, nearly all level-7 nets that run down the west street around the
+event-buffer SRAMs; they cause the port-skew and clock-slew misses of run 13 (signoff/pending).
 
 After the tree the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the
 mean arrival at the registers, and setup and hold are repaired from there.

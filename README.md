@@ -7,34 +7,39 @@ rows of up to four events are buffered in SRAM and read out after a level-1 acce
 in IHP SG13G2 with six SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for a
 133 MHz core clock.
 
-![tpp after routing (run 11)](doc/images/tpp_layout.png)
+![tpp after routing and one repair round (run 13)](doc/images/tpp_layout.png)
 
-**Status: not signed off.** Run 11 takes the full-size design from RTL to a routed database and GDS with
-``make signoff`` on a clean checkout and runs every sign-off check in both modes. All but the DRC deck's
-first extra-rule part had finished when this was written, so the run has no verdict line yet. Every miss
-found stands in signoff/pending with its figure. `tpp` is the only level, so the command's timing is the flat timing of the
-block. Figures come from the runs in runs/ at the commit named there.
+**Status: not signed off.** Run 13 takes the full-size design from RTL to a routed database, repairs it
+once after routing (`make eco`) and streams the GDS; `signoff run` on that result in both modes passes
+every check but slack, clocks and electrical, whose misses stand in signoff/pending with their figures
+and causes. `tpp` is the only level, so the command's timing is the flat timing of the block. Figures come
+from the runs in runs/ at the commit named there; runs/signoff.csv holds run 13's sign-off figures, as
+`signoff run --record` wrote them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 225 ps | 7.5 ns | setup -3.67 ns (BIST read word), 1,181 endpoints; recovery -0.29 ns | r11, 7b42089 |
-| hold, slow and fast corners | 0 | slow met; fast -0.072 ns on five POS1 address pins, typical -0.025 ns | r11, 7b42089 |
-| APB clock, scan shift | 25 ns, 40 ns | pclk paths met (+13.57 ns); shift mode setup met at every corner, its hold misses are the POS1 pins above | r11, 7b42089 |
-| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met, except sb_taken -1.15 ns | r11, 7b42089 |
-| slew, capacitance | Liberty's | 372 pins over slew and 154 over capacitance at the slow corner | r11, 7b42089 |
-| starting utilization | 56% | 55.95% of the core, 56.17% of the rows, at floorplan; 70.8% after routing | r11, 7b42089 |
-| outline | about 2:1 | core 2,009.28 x 1,005.48 um (1.998), die 2,029.28 x 1,025.48 um | r11, 7b42089 |
-| static IR drop | 3% per rail | VDD 12.1 mV (1.0%), VSS 4.6 mV (0.4%), fed from the assumed chip grid at 200 um | r11, 7b42089 |
-| DRC, LVS | clean | LVS clean; DRC: main front-end, back-end and well rules and five of six extra-rule parts give no marker, the sixth had not finished when this was written | r11, 7b42089 |
-| row interval | at most 12 cycles | 12 | bench, 083e09e |
-| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | bench, 083e09e |
-| cells | about 33,000 (estimate) | 48,161 after synthesis with FILTER_LANES = 2 (52,839 with 3 in r01) | r11, 7b42089 |
-| global-route overflow | none before detailed routing | 0; detailed routing 0 violations | r11, 7b42089 |
+| core clock, slow corner, 5% OCV, 225 ps | 7.5 ns | setup -1.264 ns, 581 endpoints (processing clock-gate enable); recovery -0.843 ns (reset trees) | r13, 8f83150 |
+| hold, slow, typical and fast corners | 0 | slow +0.130 ns, typical +0.054 ns; fast -0.023 ns at one BIST input register | r13, 8f83150 |
+| APB clock, scan shift | 25 ns, 40 ns | pclk paths met; shift mode setup met at every corner, recovery -0.578 ns at the slow corner (reset trees) | r13, 8f83150 |
+| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (sb_taken +1.54 ns) | r13, 8f83150 |
+| port skew, clock-pin slew | 0.5 ns, 150 ps | 0.620 ns (BIST read-word registers); 581 ps at one register | r13, 8f83150 |
+| slew, capacitance | Liberty's | 17 pins over slew and 28 over capacitance at the slow corner; two SRAM pins at the others | r13, 8f83150 |
+| starting utilization | 56% | 56.18% of the core at floorplan; 71.0% after routing | r13, 8f83150 |
+| outline | about 2:1 | core 2,008.80 x 1,001.70 um (2.005), die 2,029.28 x 1,025.48 um | r13, 8f83150 |
+| static IR drop | 3% per rail | VDD 10.2 mV (0.85%), VSS 6.6 mV (0.55%), fed from the assumed chip grid at 200 um | r13, 8f83150 |
+| DRC, LVS | clean | DRC main rules clean (590 rules, extra rules not run); LVS clean | r13, 8f83150 |
+| row interval | at most 12 cycles | 12 | r13, 8f83150 |
+| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r13, 8f83150 |
+| cells | about 33,000 (estimate) | 48,179 after synthesis with FILTER_LANES = 2 (52,839 with 3 in r01) | r13, 8f83150 |
+| global-route overflow | none before detailed routing | 0; detailed routing 0 violations, also after the repair round | r13, 8f83150 |
 
-Coverage over all runs of the bench: 99.4% of lines and 98.0% of branches. Mutants: 27 of 30, 18 of 20 in
-control logic. The bench, gate-level simulation of both netlists, equivalence, the RTL comparison,
-crossings, structure, antennas, routing and the power analysis pass in run 11. Open items and their causes
-are listed in signoff/pending and runs/r11_first_full_pass.rst.
+Coverage over all runs of the bench: 99.4% of lines and 98.0% of branches. Mutants: 26 of 30, 18 of 20 in
+control logic (run 13; the survivor that run 13 found in the new ``sb_taken`` register is killed by the
+bench since commit 3820f95, which has not had a full mutation run yet). The bench, gate-level simulation
+of both netlists, equivalence, the RTL comparison, crossings, structure, antennas, the grid, routing, DRC,
+LVS and the power and drop analyses pass in run 13. Open items and their causes are listed in
+signoff/pending and in the records of runs 13 and 14. Not run: the kit's extra DRC rules, and the
+three-lane build past placement.
 
 ## Using it
 
@@ -51,9 +56,12 @@ It runs the model's tests, `signoff run signoff/tpp.toml --only lock,design,benc
 three filter lanes, the flow through global placement with its checks, `signoff run --early` on the placed
 database, and the floorplan check's self-test. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (`make finish`), then runs the project's own
-checks and `signoff run signoff/tpp.toml`, and prints one line per step (scripts/signoff.sh, about three
-hours on 8 threads). The project's own checks are:
+`make signoff` rebuilds everything from a clean checkout to GDS (`make finish`), runs one post-route repair
+round on the routed database and builds its GDS (`make eco`, doc/floorplan.rst), then runs
+`signoff run signoff/tpp.toml` on that result and the project's own checks, and prints one line per step
+(scripts/signoff.sh). The sign-off configuration leaves out the kit's extra DRC rules
+(`extra_rules = false`), as a release of over 10,000 cells does: run on one core, their first part had not
+ended after 78 minutes in run 11. The project's own checks are:
 
 | Target | Check |
 |---|---|
@@ -66,7 +74,7 @@ hours on 8 threads). The project's own checks are:
 
 Each has a `-selftest` target (or, for the floorplan check, `check-floorplan-selftest`) that must see it
 fail on a broken input. Other targets: `make bench`, `make bench-lanes3`, `make synth`, `make floorplan`,
-`make place`, `make cts`, `make route`, `make finish`, `make groute` (trial global route). Add `FILTER_LANES=3` to build the three-lane
+`make place`, `make cts`, `make route`, `make finish`, `make eco`, `make groute` (trial global route). Add `FILTER_LANES=3` to build the three-lane
 variant under `build/flow3`. `build/` may be a link to a cache folder.
 
 ## Repository
@@ -77,7 +85,7 @@ variant under `build/flow3`. `build/` may be a link to a cache folder.
 | tb/, tests/cases/ | self-checking testbench and its vectors, generated by tests/cases/gen_cases.py from the model |
 | model/ | bit-exact reference model and its tests |
 | constraints/ | SDC by mode (`func`, `shift`) and the flow's SDC |
-| flow/ | ORFS configuration and the floorplan, pin, grid, scan and clock hooks |
+| flow/ | ORFS configuration, the floorplan, pin, grid, scan and clock hooks, and the post-route repair |
 | scripts/ | project checks and report scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface, floorplan, integration notes, design review |
