@@ -180,6 +180,14 @@ views-selftest:
 		echo "views_check passed an abstract without adc_row[5]"; exit 1; fi
 	grep -q "FAIL lef_ports .*missing adc_row\[5\]" build/views-dev/selftest/check.log
 	@echo "views_check rejects an abstract without adc_row[5]"
+	cp $(VIEWS)/tpp.v $(VIEWS)/tpp_typ.spef $(VIEWS)/tpp_fast.spef build/views-dev/selftest/
+	awk '/^\*D_NET/ && !done {skip = 1; done = 1} !skip {print} skip && /^\*END/ {skip = 0}' \
+		$(VIEWS)/tpp_slow.spef > build/views-dev/selftest/tpp_slow.spef
+	if TPP_VIEWS=build/views-dev/selftest TPP_CHECK=netlist TPP_NETLIST=tpp.v \
+		$(VIEWS_OPENROAD) scripts/views_check.tcl > build/views-dev/selftest/netlist.log 2>&1; then \
+		echo "views_check passed a slow-corner SPEF without its first net"; exit 1; fi
+	grep -q "FAIL parasitics tpp_slow.spef" build/views-dev/selftest/netlist.log
+	@echo "views_check rejects a slow-corner SPEF without its first net"
 
 .PHONY: scan-sim scan-sim-selftest four-state four-state-selftest
 

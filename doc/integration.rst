@@ -9,10 +9,11 @@ needs to place, power, clock and time it. Ports and registers are in :doc:`inter
 Hand-off views
 ==============
 
-``make views`` builds the views from the flow's routed database (``6_final.odb`` and ``6_final.gds``) into
-``build/views/`` and then runs ``make views-check`` on them. So far the views have been
-built only from a placed database, with the placement estimate in place of extraction, because the views
-step of run 11 comes after its sign-off run.
+``make views`` builds the views from the routed and repaired database (``eco/6_final.odb`` and
+``eco/6_final.gds``) into ``build/views/`` and then runs ``make views-check`` on them. Run 13's views were
+built this way, with parasitics extracted from the routed wires, and passed the check. The check ignores
+cell outputs that drive nothing, such as the clock tree's dummy loads, when it looks for drivers without
+parasitics; ``make views-selftest`` sees it fail on an abstract without a port and on a SPEF without a net.
 
 .. list-table::
    :header-rows: 1

@@ -88,7 +88,7 @@ if {$::env(TPP_CHECK) eq "netlist"} {
       sta::redirect_string_begin
       report_parasitic_annotation -name $corner -report_unannotated
       set report [sta::redirect_string_end]
-      # a port that drives nothing has no parasitics to annotate
+      # a port or a cell output that drives nothing (the tree's dummy loads) has no parasitics to annotate
       set unannotated {}
       set section ""
       foreach line [split $report \n] {
@@ -101,6 +101,11 @@ if {$::env(TPP_CHECK) eq "netlist"} {
         }
         set port [$block findBTerm $name]
         if {$section eq "unannotated" && $port ne "NULL" && [llength [[$port getNet] getITerms]] == 0} {
+          continue
+        }
+        set pin [$block findITerm $name]
+        if {$section eq "unannotated" && $pin ne "NULL" && ([$pin getNet] eq "NULL"
+            || [llength [[$pin getNet] getITerms]] + [llength [[$pin getNet] getBTerms]] == 1)} {
           continue
         }
         lappend unannotated $name
