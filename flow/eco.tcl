@@ -61,9 +61,16 @@ read_eco_spef $::env(TPP_ECO_FROM)/6_final.spef
 # Slew and capacitance first, with the flow's margins; then setup, then hold. As in the flow's own global
 # route step, the repair runs outside the incremental window, and the router takes the nets it changed as
 # dirty; with the repair inside the window, the incremental route overran an edge's usage (GRT-0228, run 13).
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold
+# With the tree steps, rebuffering along the global routes stopped on a net whose route reached one of its
+# two pins (RSZ-0074, runs 14 and 15); the round then goes on to the next repair and says so.
+foreach step {{repair_design_helper} {repair_timing_helper -setup} {repair_timing_helper -hold}} {
+  if { [catch { {*}$step } message] } {
+    if { ![env_var_equals TPP_ECO_TREES 1] } {
+      error $message
+    }
+    puts "eco: [lindex $step 0] [lrange $step 1 end] stopped: $message"
+  }
+}
 
 # Legalise only the new and resized cells: the others are locked while the placer runs.
 log_cmd global_route -start_incremental

@@ -4,9 +4,11 @@ Run 13: routed with 0.05 on Metal5, first ECO
 
 Commit 8f83150, on a new machine at 12 threads: ``make finish`` from run 12's tree database (the stages
 before global route are those of run 12, whose inputs the later commit did not change), then ``make eco``
-(first attempt at 8f83150, second after the ordering fix below) and ``signoff run signoff/tpp.toml
--D variant=eco --record``. The project's own checks of ``make signoff`` were run one by one on the eco
-database. This run's figures are in runs/signoff.csv.
+at 6 threads (first attempt at 8f83150, second after the ordering fix below, as committed in 4ca79a8) and
+``signoff run signoff/tpp.toml -D variant=eco --record``, which wrote runs/signoff.csv. A second sign-off
+run of the same database with signoff/pending updated (commit 4ca79a8, bench of 3820f95) gave the verdict
+below. The steps of ``make signoff`` were run one by one in this order, on a build folder that started
+empty, and not as one ``make signoff`` command.
 
 .. image:: r13_routed.png
    :width: 600
@@ -57,6 +59,8 @@ antenna rounds).
 Sign-off
 ========
 
+The first run, without the pending rows for this run's misses:
+
 ::
 
    PASS  lock, design, size, bench, structure, placement, grid, antenna, coverage, crossings, equiv, macros,
@@ -68,6 +72,29 @@ Sign-off
    FAIL  clocks       port skew 0.620 ns (slow), 0.507 ns (typical): u_bist/bist_dout[56] at 3.428 ns,
                       mean 2.807 ns; clock-pin slew 581 ps (typical) at u_event_buffer/u_eb3/rdata[0]
    SIGNOFF FAIL tpp (not signed off): 26 passed; failed: slack, clocks; open: electrical
+
+The second run, with signoff/pending listing every miss above:
+
+::
+
+   SIGNOFF OPEN tpp (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen,
+   rebuilt, levels, faults
+
+Its mutation check caught 27 of 30 mutants (18 of 20 in control logic); the survivor that the first run
+found in the new ``sb_taken`` register is caught by the bench since commit 3820f95. The five that survive
+(``stage1_saturate`` stuck at 0 in the divider, ``select_valid`` and ``sum_valid`` without reset,
+``rd_start`` stuck at 1 in the event buffer's read-buffer load, ``filter_active`` left out of
+``tag_active``) were each argued to change no output for any legal input: the divider's digits already
+give 127 where it would saturate, the two registers without reset reload or feed only reset logic before
+they matter, the read buffer's head does not change before ``rd_start``, and a row keeps ``adc_active`` or
+``crosstalk_active`` high whenever ``filter_active`` is. Run side by side with the design in the bench's
+nine programs at two seeds, none of them changed an output pin. No test was added for them.
+
+The project's own checks on the repaired database all passed: the floorplan targets (utilization 0.5618
+at floorplan, 0.7101 now, aspect 2.005, pin sides, eight chains holding all 7,294 scan flops), the feed
+points, the clock report, the scan shift simulation (every chain, none inverting) and its self-test, the
+four-state simulation (13 outputs, 411 samples, none unknown) and its self-test, and the views with their
+self-test (after the parasitics check learnt to skip outputs that drive nothing).
 
 DRC (main rules, extra rules off) and LVS are clean. Static drop 10.2 mV (0.85%) on the worst rail, power
 76 mW in the workload. ``sb_taken`` no longer misses its budget, nor does the typical-corner hold.
