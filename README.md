@@ -58,7 +58,9 @@ database, and the floorplan check's self-test. It ends with a line `ci: N passed
 `make signoff` rebuilds everything from a clean checkout to GDS (`make finish`), runs one post-route repair
 round on the routed database and builds its GDS (`make eco`, doc/floorplan.rst), then runs
 `signoff run signoff/tpp.toml` on that result and the project's own checks, and prints one line per step
-(scripts/signoff.sh). The sign-off configuration leaves out the kit's extra DRC rules
+(scripts/signoff.sh). In run 13 the flow took 78 minutes at 12 threads, the repair 44 minutes at 6 and the
+sign-off run 13 minutes at 10 jobs; make signoff pins those thread counts, since the router's result
+follows them. The sign-off configuration leaves out the kit's extra DRC rules
 (`extra_rules = false`), as a release of over 10,000 cells does: run on one core, their first part had not
 ended after 78 minutes in run 11. The project's own checks are:
 
