@@ -11,5 +11,6 @@ r09,257c311 + c3077be settings,2,clock tree (stopped in global route),-0.54,-34.
 r10,51b5cae,2,clock tree (stopped in global route),-0.66,-65.36,0.02,3442,,,r10_region_adjustment.rst
 r11,7b42089,2,routed; sign-off run without verdict (DRC unfinished; misses in signoff/pending),-3.67,-858.9,-0.072,0,0,,r11_first_full_pass.rst
 r12,6c1f1d2,2,clock tree (stopped in global route: 53 overflowed tiles),,,,53,,,r12_metal5_overflow.rst
-r13,8f83150,2,routed and first post-route repair; sign-off FAIL (slack and clocks),-1.264,-147.6,-0.023,0,0,1002086,r13_post_route_repair.rst
-r14,8f83150 + eco_trees,2,second post-route repair round (stopped: 21 nets without guides),,,,,,,r14_second_repair_round.rst
+r13,8f83150,2,routed and first post-route repair; SIGNOFF OPEN (slack clocks and electrical listed),-1.264,-147.6,-0.023,0,0,1002086,r13_post_route_repair.rst
+r14,8f83150 + tree steps of 4ca79a8,2,second post-route repair round (stopped: 21 nets without guides),,,,,,,r14_second_repair_round.rst
+r15,d72fa3f,2,tree steps on the routed database (resizer stopped; partial sign-off of slack and clocks),-2.665,-394.8,-0.199,0,0,,r15_tree_steps.rst

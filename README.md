@@ -37,7 +37,10 @@ Coverage over all runs of the bench: 99.4% of lines and 98.0% of branches. Mutan
 control logic; the five survivors change no output for any legal input (runs/r13_post_route_repair.rst). The bench, gate-level simulation
 of both netlists, equivalence, the RTL comparison, crossings, structure, antennas, the grid, routing, DRC,
 LVS and the power and drop analyses pass in run 13. Open items and their causes are listed in
-signoff/pending and in the records of runs 13 and 14. Not run: the kit's extra DRC rules, and the
+signoff/pending and in the records of runs 13 to 15. Runs 14 and 15 tried a second repair with the reset
+trees sized up and repeaters on the slow clock nets (`ECO_TREES=1`): that clears the recovery and
+clock-pin slew misses, but the resizer then stops on incomplete global routes (RSZ-0074), so setup and
+hold came out worse, and run 13's database stays the one judged. Not run: the kit's extra DRC rules, and the
 three-lane build past placement.
 
 ## Using it
