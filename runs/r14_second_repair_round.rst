@@ -34,6 +34,5 @@ none, and ``flow/eco.tcl`` now stops before the database is written if any net l
 Result
 ======
 
-No database; run 13's stays the one that is signed off. The reset and clock steps stay in
-``flow/eco_trees.tcl``, off by default, because they were not seen through a route. Not run: a round with
-those steps from the flow's own routed database, where the global-route estimate served in run 13.
+No database; run 13's stays the one that is judged. The reset and clock steps stay in
+``flow/eco_trees.tcl``, off by default. Run 15 takes them from the flow's own routed database instead.
