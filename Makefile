@@ -14,13 +14,24 @@ REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/tpp/base
 # ECO_VARIANT=eco2
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
-# setup margin of the round's repair: the estimate for the nets that a round changes came out 0.3 ns
-# optimistic in run 13 (-0.53 ns estimated, -0.85 ns after routing and extraction)
+# setup margin of the round's repair
 ECO_SETUP_MARGIN ?= 0.02
 # how the round estimates the nets it changes: global_routing, or placement (Steiner trees)
 ECO_ESTIMATE ?= global_routing
-# 1: size up the reset trees and put repeaters on slow clock nets first (flow/eco_trees.tcl)
-ECO_TREES ?= 0
+# reset: size up the reset trees first (flow/eco_trees.tcl); 1: also put repeaters on slow clock nets,
+# which needs ECO_ESTIMATE=placement (RSZ-0074 otherwise, runs 14 and 15) and moved clock arrivals in
+# run 17; 0: neither
+ECO_TREES ?= reset
+# 1: the round reads the sign-off run's own extraction of the source database (signoff run --only
+# parasitics), so that it repairs what sign-off times; 0: the flow's final SPEF
+ECO_SIGNOFF_SPEF ?= 1
+# the platform keeps resizing within a cell footprint; 0 lets the round's repair change footprints, since
+# it legalises the changed cells anyway
+ECO_MATCH_FOOTPRINT ?= 0
+# 1: the round's setup repair removes no buffers: merging nets there stopped the global router on a net that
+# the slew repair had made (GRT-0013, GRT-0703, run 17)
+ECO_SKIP_BUFFER_REMOVAL ?= 1
+ECO_SPEF_DIR = $(if $(filter 1,$(ECO_SIGNOFF_SPEF)),$(CURDIR)/build/signoff/eco-input-$(ECO_VARIANT)/parasitics)
 ECO_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(ECO_FROM)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(ECO_VARIANT)
 
@@ -53,8 +64,15 @@ finish:
 eco: finish
 	rm -rf $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS)) \
 		$(subst /results/,/objects/,$(ECO_RESULTS))
-	TPP_ECO_FROM=$(ECO_SOURCE) TPP_ECO_ESTIMATE=$(ECO_ESTIMATE) TPP_ECO_TREES=$(ECO_TREES) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
-		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+ifeq ($(ECO_SIGNOFF_SPEF),1)
+	signoff run signoff/tpp.toml --only parasitics -D variant=$(ECO_FROM) -j $(NUM_CORES) \
+		--out build/signoff/eco-input-$(ECO_VARIANT)
+	test -f $(ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+endif
+	TPP_ECO_FROM=$(ECO_SOURCE) TPP_ECO_ESTIMATE=$(ECO_ESTIMATE) TPP_ECO_TREES=$(ECO_TREES) \
+		TPP_ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) MATCH_CELL_FOOTPRINT=$(ECO_MATCH_FOOTPRINT) \
+		SKIP_BUFFER_REMOVAL=$(ECO_SKIP_BUFFER_REMOVAL) \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_0_eco_repaired.odb
 	TPP_ECO_FROM=$(ECO_SOURCE) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \

@@ -3,22 +3,77 @@
 # The flow's last repair runs at global route, on estimated wires. Routed detours around the SRAMs are longer
 # than the estimate, and run 11 ended with 372 slew and 154 capacitance misses, a 441 fF wire with no buffer
 # on the BIST read word, and five hold misses on a position table's address pins. This round reads the
-# routed database with the extraction of the flow's final report, repairs slew and capacitance, then setup, then hold, legalises only the new
-# and changed cells, and takes the wires off the nets whose pins changed or moved. eco_route.tcl then routes
-# those nets in a session of its own and writes 6_1_fill.odb of the eco variant, from which the flow's final
-# report and GDS steps go on.
+# routed database with an extraction of it (the sign-off run's, or the flow's final report's), optionally
+# sizes the reset trees and puts repeaters on slow clock nets (eco_trees.tcl), repairs slew and
+# capacitance, then setup, then hold, legalises only the new and changed cells, and takes the wires off the
+# nets whose pins changed or moved. eco_route.tcl then routes those nets in a session of its own and writes
+# 6_1_fill.odb of the eco variant, from which the flow's final report and GDS steps go on.
 #
 # Run by `make eco` through the flow's `run` target (FLOW_VARIANT=eco), with TPP_ECO_FROM naming the routed
-# run's results folder.
+# run's results folder. OpenROAD reads this file as it runs it: do not edit it while a round is in its
+# first session (an edit during run 17's first trial broke a line under it).
 
 source [file dirname [info script]]/eco_lib.tcl
+set ::eco_project [file normalize [file dirname [info script]]/..]
 
 set eco_dir $::env(RESULTS_DIR)
 eco_load $::env(TPP_ECO_FROM)/6_final.odb $::env(TPP_ECO_FROM)/6_final.sdc
 set block $::block
 
-# The routed run's own extraction (its final report's SPEF, from this same database).
-read_eco_spef $::env(TPP_ECO_FROM)/6_final.spef
+# The routed wires' parasitics: with TPP_ECO_SPEF_DIR, the sign-off run's own extraction of this database
+# (one SPEF per corner, with the sign-off RC corners and via resistances); otherwise the flow's final
+# report's SPEF for every corner. In run 13 the round read the flow's SPEF, ended at -0.53 ns in its own
+# timing, and sign-off read -1.26 ns: sign-off's slow corner takes the capacitance 1.12 times.
+# Nets named in drop (those whose pins the tree steps changed) are left out, so that they keep the
+# estimate: their extracted wires no longer match their pins (STA-1651).
+proc read_source_spef { {drop {}} } {
+  set sources {}
+  foreach corner $::env(CORNERS) {
+    if { [env_var_exists_and_non_empty TPP_ECO_SPEF_DIR] } {
+      set files [glob -nocomplain $::env(TPP_ECO_SPEF_DIR)/${corner}_*.spef]
+      if { [llength $files] != 1 } {
+        error "eco: expected one SPEF for corner $corner in $::env(TPP_ECO_SPEF_DIR), found [llength $files]"
+      }
+      lappend sources $corner [lindex $files 0]
+    } else {
+      lappend sources $corner $::env(TPP_ECO_FROM)/6_final.spef
+    }
+  }
+  if { [llength $drop] > 0 } {
+    set list $::env(RESULTS_DIR)/eco_estimated_nets.txt
+    set f [open $list w]
+    puts $f [join $drop "\n"]
+    close $f
+    set filtered {}
+    foreach {corner spef} $sources {
+      set out $::env(RESULTS_DIR)/eco_input_$corner.spef
+      puts [exec python3 $::eco_project/scripts/spef_drop_nets.py $spef $out $list]
+      lappend filtered $corner $out
+    }
+    set sources $filtered
+  }
+  foreach {corner spef} $sources {
+    log_cmd read_spef -corner $corner $spef
+  }
+}
+
+# Each signal net's pins, to find the nets whose pins the tree steps changed.
+proc eco_net_pins { } {
+  set pins [dict create]
+  foreach net [$::block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set list {}
+    foreach it [$net getITerms] {
+      lappend list [$it getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+read_source_spef
 eco_figures before
 
 log_cmd remove_fillers
@@ -38,42 +93,62 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The reset trees and the slow clock nets, with TPP_ECO_TREES=1 only: run 14 took them from run 13's
-# repaired database, and its incremental route left 21 of the repair's new nets without guides.
-if { [env_var_equals TPP_ECO_TREES 1] } {
+# The reset trees and the slow clock nets with TPP_ECO_TREES=1, the reset trees alone with
+# TPP_ECO_TREES=reset (eco_trees.tcl): run 14 took them from run 13's repaired database, and its
+# incremental route left 21 of the repair's new nets without guides.
+set tree_nets {}
+set trees [expr { [env_var_equals TPP_ECO_TREES 1] || [env_var_equals TPP_ECO_TREES reset] }]
+if { $trees } {
+  set pins_before [eco_net_pins]
   source [file dirname [info script]]/eco_trees.tcl
+  dict for {name pins} [eco_net_pins] {
+    # new nets have no extraction to leave out
+    if { [dict exists $pins_before $name] && [dict get $pins_before $name] ne $pins } {
+      lappend tree_nets $name
+    }
+  }
+  puts "eco: [llength $tree_nets] nets changed by the tree steps keep their estimate"
 }
 
-# A fresh global route of every net, so that the resizer can rebuffer along complete routes (an
-# incremental route started on a loaded database holds only part of them: RSZ-0074), and nets that the
-# repair changes are estimated from it. Every other net keeps its extracted parasitics, read again on top.
+# A fresh global route of every net first, whose usage the incremental route below counts against (an
+# incremental route started on a loaded database holds only part of the routes: RSZ-0074).
+# TPP_ECO_ESTIMATE=global_routing: the nets that the repair changes are estimated from the global routes,
+# and the resizer rebuffers along them. With the tree steps that stopped on a net whose route reached one of
+# its two pins (RSZ-0074, runs 14 and 15). TPP_ECO_ESTIMATE=placement estimates them from Steiner trees
+# instead. Every other net keeps its extracted parasitics, read again on top.
+set steiner [env_var_equals TPP_ECO_ESTIMATE placement]
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_before.rpt
-# TPP_ECO_ESTIMATE=placement estimates the changed nets from Steiner trees instead: in run 13's second
-# round, rebuffering along the global routes stopped on a net whose route reached one of its two pins
-# (RSZ-0074).
-if { [env_var_equals TPP_ECO_ESTIMATE placement] } {
+if { $steiner } {
   log_cmd estimate_parasitics -placement
 } else {
   log_cmd estimate_parasitics -global_routing
 }
-read_eco_spef $::env(TPP_ECO_FROM)/6_final.spef
+read_source_spef $tree_nets
 
-# Slew and capacitance first, with the flow's margins; then setup, then hold. As in the flow's own global
-# route step, the repair runs outside the incremental window, and the router takes the nets it changed as
-# dirty; with the repair inside the window, the incremental route overran an edge's usage (GRT-0228, run 13).
-# With the tree steps, rebuffering along the global routes stopped on a net whose route reached one of its
-# two pins (RSZ-0074, runs 14 and 15); the round then goes on to the next repair and says so.
+# Slew and capacitance first, with the flow's margins; then setup, then hold. With the global-route
+# estimate the repair runs outside the incremental window, as in the flow's own global route step, since
+# the resizer routes its changes itself; inside the window the incremental route overran an edge's usage
+# (GRT-0228, run 13). With the Steiner estimate it runs inside the window, so that the router takes every
+# net that the repair makes: repaired outside it, 21 new nets got no guides (run 14), and a second global
+# route of every net gave guides that the detailed router could not meet around the old wires (201
+# shorts and spacing faults left after 13 passes, run 17).
+if { $steiner } {
+  log_cmd global_route -start_incremental
+}
 foreach step {{repair_design_helper} {repair_timing_helper -setup} {repair_timing_helper -hold}} {
   if { [catch { {*}$step } message] } {
-    if { ![env_var_equals TPP_ECO_TREES 1] } {
+    if { $steiner || !$trees } {
       error $message
     }
     puts "eco: [lindex $step 0] [lrange $step 1 end] stopped: $message"
   }
 }
+eco_figures repaired
 
 # Legalise only the new and resized cells: the others are locked while the placer runs.
-log_cmd global_route -start_incremental
+if { !$steiner } {
+  log_cmd global_route -start_incremental
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -3,9 +3,10 @@
 set -u
 cd "$(dirname "$0")/.."
 jobs=${NUM_CORES:-8}
-# the router's result follows its thread count: run 13 built the flow at 12 threads and the repair at 6
+# the router's result follows its thread count: runs 13 and 16 built the flow at 12 threads, and run 17's
+# repair trial that make eco now follows ran at 4
 flow_cores=${FLOW_CORES:-12}
-eco_cores=${ECO_CORES:-6}
+eco_cores=${ECO_CORES:-4}
 mkdir -p build/signoff-steps
 
 passed=0
