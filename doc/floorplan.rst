@@ -157,16 +157,32 @@ Post-route repair
 
 The flow's last repair runs at global route, on estimated wires, and routed detours around the SRAMs are
 longer than the estimate (run 11 ended with 372 slew and 154 capacitance misses). ``make eco`` runs one
-repair round on the routed database: ``flow/eco.tcl`` reads the final report's extraction, routes every
-net globally so that the resizer can rebuffer along complete routes, repairs slew and capacitance (20%
-margin), setup and hold, legalises only new and resized cells, takes the wires off every net whose pins
-changed or moved and gives every other net its own guides back; ``flow/eco_route.tcl`` then routes those
-nets in a session of its own, repairs antennas and fills. The flow's final report and GDS steps run on the
-result (``build/flow/results/ihp-sg13g2/tpp/eco``), which is what the sign-off run judges. Two tool
-limits shaped it, both seen on a small block: after ``extract_parasitics`` in a session, the detailed
-router cannot read the wires back (DRT-1010, non-orthogonal wires), so no extraction runs before the
-database is written; and an incremental global route started on a loaded database holds only part of
-the routes, so rebuffering stops (RSZ-0074).
+repair round on the routed database:
+
+1. ``signoff run signoff/tpp.toml --only parasitics`` extracts the routed database as sign-off does
+   (``ECO_SIGNOFF_SPEF=1``), and the round reads its slow and fast SPEF, one per corner. Run 13's round read
+   the flow's own SPEF, whose capacitance is the nominal one where sign-off's slow corner takes 1.12 times
+   it, and it ended at -0.53 ns in its own timing against -1.26 ns at sign-off (run 17).
+2. ``flow/eco_trees.tcl`` sizes every buf_1 and buf_2 on the reset trees up to buf_4 (``ECO_TREES=reset``):
+   the flow's fan-out repair builds those trees of the smallest buffers, and its timing repair leaves
+   recovery paths alone. Repeaters on slow clock nets (``ECO_TREES=1``) are kept out (run 17).
+3. ``flow/eco.tcl`` routes every net globally so that the resizer can rebuffer along complete routes, and
+   repairs slew and capacitance (20% margin), setup and hold. The repair may change a cell's footprint,
+   and removes no buffers (``ECO_SKIP_BUFFER_REMOVAL=1``): a removal merges two nets, and the global router
+   then stopped on a net that the slew repair had made (GRT-0013, run 17).
+4. Only new and resized cells are legalised; the wires come off every net whose pins changed or moved, and
+   every other net gets its own guides back. ``flow/eco_route.tcl`` routes those nets in a session of its
+   own, repairs antennas (up to three rounds) and fills.
+
+The flow's final report and GDS steps run on the result (``build/flow/results/ihp-sg13g2/tpp/eco``),
+which is what the sign-off run judges. Tool limits that shaped it: after ``extract_parasitics`` in a
+session, the detailed router cannot read the wires back (DRT-1010, non-orthogonal wires, seen on a small
+block), so no extraction runs before the database is written; an incremental global route started on a
+loaded database holds only part of the routes, so rebuffering stops (RSZ-0074); a repair inside the
+incremental window overran an edge's usage (GRT-0228, run 13); a second global route of every net gave the
+changed nets guides that the detailed router could not meet around the wires that stay (201 faults after
+13 passes, run 17); and OpenROAD reads a script as it runs it, so ``flow/eco.tcl`` must not be edited
+while a round is in its first session.
 
 Clock tree
 ----------

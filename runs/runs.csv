@@ -14,3 +14,5 @@ r12,6c1f1d2,2,clock tree (stopped in global route: 53 overflowed tiles),,,,53,,,
 r13,8f83150,2,routed and first post-route repair; SIGNOFF OPEN (slack clocks and electrical listed),-1.264,-147.6,-0.023,0,0,1002086,r13_post_route_repair.rst
 r14,8f83150 + tree steps of 4ca79a8,2,second post-route repair round (stopped: 21 nets without guides),,,,,,,r14_second_repair_round.rst
 r15,d72fa3f,2,tree steps on the routed database (resizer stopped; partial sign-off of slack and clocks),-2.665,-394.8,-0.199,0,0,,r15_tree_steps.rst
+r16,80cb77c,2,make signoff on a clean clone; SIGNOFF OPEN with figures equal to run 13's,-1.264,-147.6,-0.023,0,0,1002086,r16_clean_make_signoff.rst
+r17,9f4ef16,2,repair-round trials on run 13's routed database (eco10 figures; partial sign-off of slack clocks electrical),-0.985,-73.6,-0.011,0,0,,r17_signoff_parasitics.rst
