@@ -66,7 +66,7 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
        previous bit, and a shifted test_mode bit releases the reset bypass.
      - medium
      - scan_en and test_mode are buffered unregistered and held by case analysis in each mode.
-     - scan_en and test_mode unregistered in rtl/tpp.v; case analysis in constraints/func.sdc and shift.sdc; scan shift simulation of the final netlist through all eight chains (``make scan-sim``, run 13's repaired database)
+     - scan_en and test_mode unregistered in rtl/tpp.v; case analysis in constraints/func.sdc and shift.sdc; scan shift simulation of the final netlist through all eight chains (``make scan-sim``, run 18's repaired database)
    * - DR-8
      - Channels of 110 um between facing SRAM pairs carry about 350 signals over 784 um, which takes over 80% of the
        Metal3 and Metal5 tracks before pin escapes, flops and hold cells.
@@ -80,7 +80,7 @@ there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded
      - medium
      - One or two delay cells and an antenna diode are budgeted per SRAM input launched near its pin and counted
        in the channel size.
-     - hold at every corner in the sign-off run of run 13, after its post-route repair: every SRAM input meets; one BIST input register (u_bist/sram_din[59]) misses by 0.023 ns at the fast corner (open, signoff/pending)
+     - hold at every corner in the sign-off run of run 18, after its post-route repair from the sign-off extraction: every SRAM input and every register meets (worst +0.003 ns at the fast corner); run 13 had missed by 0.023 ns at one BIST input register
    * - DR-10
      - POS0 and POS1 turned by 90 degrees put their Metal4 supply pins parallel to the Metal5 straps, so no via
        reaches them.

@@ -11,7 +11,8 @@ Hand-off views
 
 ``make views`` builds the views from the routed and repaired database (``eco/6_final.odb`` and
 ``eco/6_final.gds``) into ``build/views/`` and then runs ``make views-check`` on them. Run 13's views were
-built this way, with parasitics extracted from the routed wires, and passed the check. The check ignores
+built this way, with parasitics extracted from the routed wires, and passed the check; so were run 18's
+(runs 16 and 18, as steps of ``make signoff``). The check ignores
 cell outputs that drive nothing, such as the clock tree's dummy loads, when it looks for drivers without
 parasitics; ``make views-selftest`` sees it fail on an abstract without a port and on a SPEF without a net.
 

@@ -120,5 +120,34 @@ Reading the paths:
 ``eco11`` is ``eco10`` with the reset trees sized first (``ECO_TREES=reset``, no repeaters): the repair
 then ran with the global-route estimate without RSZ-0074, so the clock repeaters were what stopped it in
 runs 14 and 15. In its own timing: 34 setup endpoints, 27 slew and 15 capacitance violations, 2,494 nets
-routed again. ``make eco`` now runs this setting by default, at 4 threads in ``make signoff``, and run 18
-is that command.
+routed again (14,549 router violations at first, 0 after 7 passes; three antenna rounds left one net).
+At sign-off (``--only slack,clocks,electrical``, then ``--only antenna``):
+
+======================================  =====================
+figure                                  eco11
+======================================  =====================
+setup, func, slow                       -1.035 ns, 326 (-85.4 ns)
+recovery, func and shift                met
+hold, every corner                      met (+0.003 ns)
+port skew, slow                         0.573 ns (typical met)
+clock-pin slew, typical                 586 ps
+slew / capacitance pins over, slow      20 / 14
+antenna                                 1 net, Metal4 ratio 277 against 200
+======================================  =====================
+
+By unit, the setup misses are the fit register file (234 endpoints, -0.57 ns), the event buffer's readout
+registers (34, -1.035 ns), the configuration read mux (21, -0.45 ns), the filter lanes (17, -0.53 ns), the
+hit lanes (17, -0.13 ns), the BIST (2) and the processing clock gate's enable (1, -0.60 ns). Against
+``eco10`` the setup figures are slightly worse (-1.035 against -0.985 ns), while recovery and hold are met.
+``make eco`` now runs this setting by default, at 4 threads in ``make signoff``, and run 18 is that
+command; signoff/pending takes eco11's figures.
+
+``eco12``, a second round from ``eco10``'s repaired database (``ECO_FROM=eco10``, reset trees), stopped
+its repairs on incomplete global routes as run 14 did, now without any clock step:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_event_buffer/fanout2451/X' and net
+   'u_event_buffer/net2451' at grid (1321200, 824400): found route to 1 pins, expected 2
+
+It was stopped by hand. A second round on a repaired database does not work yet, with either estimate.

@@ -7,41 +7,50 @@ rows of up to four events are buffered in SRAM and read out after a level-1 acce
 in IHP SG13G2 with six SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for a
 133 MHz core clock.
 
-![tpp after routing and one repair round (run 13)](doc/images/tpp_layout.png)
+![tpp after routing and one repair round (run 18)](doc/images/tpp_layout.png)
 
-**Status: not signed off** (SIGNOFF OPEN). Run 13 takes the full-size design from RTL to a routed
+**Status: not signed off** (SIGNOFF OPEN). `make signoff` takes the full-size design from RTL to a routed
 database, repairs it once after routing (`make eco`) and streams the GDS; `signoff run` on that result in
-both modes passes every check but slack, clocks and electrical, whose misses stand in signoff/pending with
-their figures and causes. `tpp` is the only level, so the command's timing is the flat timing of the block. Figures come
-from the runs in runs/ at the commit named there; runs/signoff.csv holds run 13's sign-off figures, as
-`signoff run --record` wrote them.
+both modes passes every check but slack, clocks, electrical and antenna, whose misses stand in
+signoff/pending with their figures and causes. `tpp` is the only level, so the command's timing is the
+flat timing of the block. Run 16 ran `make signoff` on a clean clone of commit 80cb77c and reproduced run
+13 to the last digit; run 18 ran it again at commit 64a19f3 in that clone, where only the repair round and
+what follows it had changed inputs, so the flow's stages stood from run 16. Run 18's `make signoff` ended
+SIGNOFF FAIL on the record check alone, since runs/signoff.csv still held run 13's setup figure;
+`signoff run --record` on the same database then wrote run 18's figures there (runs/r18_repair_from_signoff_extraction.rst).
+Figures come from the runs in runs/ at the commit named there.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 225 ps | 7.5 ns | setup -1.264 ns, 581 endpoints (processing clock-gate enable); recovery -0.843 ns (reset trees) | r13, 8f83150 |
-| hold, slow, typical and fast corners | 0 | slow +0.130 ns, typical +0.054 ns; fast -0.023 ns at one BIST input register | r13, 8f83150 |
-| APB clock, scan shift | 25 ns, 40 ns | pclk paths met; shift mode setup met at every corner, recovery -0.578 ns at the slow corner (reset trees) | r13, 8f83150 |
-| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (sb_taken +1.54 ns) | r13, 8f83150 |
-| port skew, clock-pin slew | 0.5 ns, 150 ps | 0.620 ns (BIST read-word registers); 581 ps at one register | r13, 8f83150 |
-| slew, capacitance | Liberty's | 17 pins over slew and 28 over capacitance at the slow corner; two SRAM pins at the others | r13, 8f83150 |
-| starting utilization | 56% | 56.18% of the core at floorplan; 71.0% after routing | r13, 8f83150 |
-| outline | about 2:1 | core 2,008.80 x 1,001.70 um (2.005), die 2,029.28 x 1,025.48 um | r13, 8f83150 |
-| static IR drop | 3% per rail | VDD 10.2 mV (0.85%), VSS 6.6 mV (0.55%), fed from the assumed chip grid at 200 um | r13, 8f83150 |
-| DRC, LVS | clean | DRC main rules clean (590 rules, extra rules not run); LVS clean | r13, 8f83150 |
-| row interval | at most 12 cycles | 12 | r13, 8f83150 |
-| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r13, 8f83150 |
-| cells | about 33,000 (estimate) | 48,179 after synthesis with FILTER_LANES = 2 (52,839 with 3 in r01) | r13, 8f83150 |
-| global-route overflow | none before detailed routing | 0; detailed routing 0 violations, also after the repair round | r13, 8f83150 |
+| core clock, slow corner, 5% OCV, 225 ps | 7.5 ns | setup -1.035 ns at the slow corner, 326 of 15,591 endpoints (fit register file 234, event-buffer readout 34); typical +0.607 ns, fast +1.541 ns | r18, 64a19f3 |
+| recovery, removal | 0 | met in both modes at every corner (reset trees sized up in the repair round) | r18, 64a19f3 |
+| hold, slow, typical and fast corners | 0 | slow +0.122 ns, typical +0.050 ns, fast +0.003 ns | r18, 64a19f3 |
+| APB clock, scan shift | 25 ns, 40 ns | pclk paths met; shift mode met at every corner (setup +2.999 ns at the slow corner) | r18, 64a19f3 |
+| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | outputs met; the ro_ready input path is the worst setup path (-1.035 ns, in the first row) | r18, 64a19f3 |
+| port skew, clock-pin slew | 0.5 ns, 150 ps | 0.573 ns at the slow corner (BIST read-word registers), typical met; 586 ps at one register | r18, 64a19f3 |
+| slew, capacitance | Liberty's | slow corner 20 pins over slew and 14 over capacitance, typical 13 and 1, fast 14 and 1 (SRAM BIST inputs, POS1 A_DOUT); 10 scan ports without a buffer | r18, 64a19f3 |
+| antenna | kit's rules | 1 net over (Metal4 ratio 277 against 200) | r18, 64a19f3 |
+| starting utilization | 56% | 56.18% of the core at floorplan; 71.6% after routing | r18, 64a19f3 |
+| outline | about 2:1 | core 2,008.80 x 1,001.70 um (2.005), die 2,029.28 x 1,025.48 um | r18, 64a19f3 |
+| static IR drop | 3% per rail | VDD 10.6 mV (0.88%), VSS 6.3 mV (0.52%), fed from the assumed chip grid at 200 um | r18, 64a19f3 |
+| DRC, LVS | clean | DRC main rules clean (590 rules, extra rules not run); LVS clean | r18, 64a19f3 |
+| power, workload at 133 MHz | none in the locked limits or the specification | 76.4 mW at the typical corner over the workload run (3.31 uJ in 43.3 us) | r18, 64a19f3 |
+| row interval | at most 12 cycles | 12 | r18, 64a19f3 |
+| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r18, 64a19f3 |
+| cells | about 33,000 (estimate) | 48,179 after synthesis with FILTER_LANES = 2 (52,839 with 3 in r01) | r18, 64a19f3 |
+| global-route overflow | none before detailed routing | 0; detailed routing 0 violations, also after the repair round | r18, 64a19f3 |
 
 Coverage over all runs of the bench: 99.4% of lines and 98.0% of branches. Mutants: 27 of 30, 18 of 20 in
-control logic; the five survivors change no output for any legal input (runs/r13_post_route_repair.rst). The bench, gate-level simulation
-of both netlists, equivalence, the RTL comparison, crossings, structure, antennas, the grid, routing, DRC,
-LVS and the power and drop analyses pass in run 13. Open items and their causes are listed in
-signoff/pending and in the records of runs 13 to 15. Runs 14 and 15 tried a second repair with the reset
-trees sized up and repeaters on the slow clock nets (`ECO_TREES=1`): that clears the recovery and
-clock-pin slew misses, but the resizer then stops on incomplete global routes (RSZ-0074), so setup and
-hold came out worse, and run 13's database stays the one judged. Not run: the kit's extra DRC rules, and the
-three-lane build past placement.
+control logic; the five survivors change no output for any legal input (runs/r13_post_route_repair.rst).
+The bench, gate-level simulation of both netlists, equivalence, the RTL comparison, crossings, structure,
+the grid, routing, DRC, LVS and the power and drop analyses pass in run 18. Open items and their causes are
+listed in signoff/pending and in the records of runs 13 to 18. The repair round now works from the
+sign-off run's own extraction and sizes the reset trees first (runs 17 and 18): against run 13, setup
+misses fell from 581 endpoints (-1.264 ns) to 326 (-1.035 ns), and recovery and hold are met; one net
+breaks the antenna rule after the round's three antenna rounds. A second repair round on a repaired
+database still stops in the resizer (RSZ-0074, runs 14 and 17), and repeaters on the slow clock nets
+moved clock arrivals (runs 15 and 17). Not run: the kit's extra DRC rules, and the three-lane build past
+placement.
 
 ## Using it
 
@@ -59,11 +68,13 @@ three filter lanes, the flow through global placement with its checks, `signoff 
 database, and the floorplan check's self-test. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make finish`), runs one post-route repair
-round on the routed database and builds its GDS (`make eco`, doc/floorplan.rst), then runs
+round on the routed database from the sign-off run's own extraction of it and builds its GDS (`make eco`,
+doc/floorplan.rst), then runs
 `signoff run signoff/tpp.toml` on that result and the project's own checks, and prints one line per step
-(scripts/signoff.sh). In run 13 the flow took 78 minutes at 12 threads, the repair 44 minutes at 6 and the
-sign-off run 13 minutes at 10 jobs; make signoff pins those thread counts, since the router's result
-follows them. The sign-off configuration leaves out the kit's extra DRC rules
+(scripts/signoff.sh). In run 16 the flow took 77 minutes at 12 threads, the repair 46 minutes at 6 (now
+4 threads, 91 minutes in run 18), the sign-off run 14 minutes at 8 jobs and the project's own checks 9
+minutes, about 3 hours 15 minutes in all from a clean checkout; make signoff pins those thread counts,
+since the router's result follows them. The sign-off configuration leaves out the kit's extra DRC rules
 (`extra_rules = false`), as a release of over 10,000 cells does: run on one core, their first part had not
 ended after 78 minutes in run 11. The project's own checks are:
 
