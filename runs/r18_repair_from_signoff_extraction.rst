@@ -36,7 +36,13 @@ Sign-off
 
 runs/signoff.csv still held run 13's figures. ``signoff run signoff/tpp.toml --record`` on the same
 database, in the same clone, wrote run 18's figures to runs/signoff.csv (committed with this record) and
-gave the verdict below. ``make signoff`` printed ``signoff steps: 11 passed, 1 failed`` (the sign-off
+gave, in 15 minutes at 8 jobs:
+
+::
+
+   SIGNOFF OPEN tpp (not signed off): 24 passed; open: antenna, slack, clocks, electrical; not applicable:
+   lock, frozen, rebuilt, levels, faults, record
+ ``make signoff`` printed ``signoff steps: 11 passed, 1 failed`` (the sign-off
 step, on the record check) in 114 minutes: every other step passed, the floorplan targets, the power
 sources, the clock report, the scan shift simulation of the final netlist and its self-test, the
 four-state simulation and its self-test, the views and their self-test.

@@ -16,3 +16,4 @@ r14,8f83150 + tree steps of 4ca79a8,2,second post-route repair round (stopped: 2
 r15,d72fa3f,2,tree steps on the routed database (resizer stopped; partial sign-off of slack and clocks),-2.665,-394.8,-0.199,0,0,,r15_tree_steps.rst
 r16,80cb77c,2,make signoff on a clean clone; SIGNOFF OPEN with figures equal to run 13's,-1.264,-147.6,-0.023,0,0,1002086,r16_clean_make_signoff.rst
 r17,9f4ef16,2,repair-round trials on run 13's routed database (eco10 figures; partial sign-off of slack clocks electrical),-0.985,-73.6,-0.011,0,0,,r17_signoff_parasitics.rst
+r18,64a19f3,2,make signoff with the repair round from the sign-off extraction; SIGNOFF OPEN after --record,-1.035,-85.4,0.003,0,0,1011880,r18_repair_from_signoff_extraction.rst

@@ -17,7 +17,8 @@ flat timing of the block. Run 16 ran `make signoff` on a clean clone of commit 8
 13 to the last digit; run 18 ran it again at commit 64a19f3 in that clone, where only the repair round and
 what follows it had changed inputs, so the flow's stages stood from run 16. Run 18's `make signoff` ended
 SIGNOFF FAIL on the record check alone, since runs/signoff.csv still held run 13's setup figure;
-`signoff run --record` on the same database then wrote run 18's figures there (runs/r18_repair_from_signoff_extraction.rst).
+`signoff run --record` on the same database then wrote run 18's figures there and gave SIGNOFF OPEN
+(runs/r18_repair_from_signoff_extraction.rst).
 Figures come from the runs in runs/ at the commit named there.
 
 | Target | Limit | Measured | Run, commit |
