@@ -10,8 +10,8 @@ endif
 RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/base
 LOGS = $(WORK_HOME)/logs/ihp-sg13g2/tpp/base
 REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/tpp/base
-# the routed design after the post-route repair round (make eco); a second round takes ECO_FROM=eco and
-# ECO_VARIANT=eco2
+# the routed design after the post-route repair round (make eco); a second round would take ECO_FROM=eco
+# and ECO_VARIANT=eco2, but on a repaired database the resizer stops so far (RSZ-0074, runs 14 and 17)
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 # setup margin of the round's repair
