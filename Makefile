@@ -31,6 +31,17 @@ ECO_MATCH_FOOTPRINT ?= 0
 # 1: the round's setup repair removes no buffers: merging nets there stopped the global router on a net that
 # the slew repair had made (GRT-0013, GRT-0703, run 17)
 ECO_SKIP_BUFFER_REMOVAL ?= 1
+# corners of the round: the typical one too, where sign-off checks hold and clock slew as well
+ECO_CORNERS ?= slow typ fast
+# hold margin of the round's repair, and an extra one at the ports (flow/eco_lib.tcl, eco_port_hold_margin):
+# run 23's round met hold by 0.052 ns in its own timing, and sign-off read -0.068 ns at an input
+ECO_HOLD_MARGIN ?= 0.1
+ECO_PORT_HOLD_MARGIN ?= 0.1
+# clock pins of registers and macros slower than this at the corner get a buffer beside them (empty: none);
+# sign-off's limit is 150 ps at the typical corner
+ECO_CLOCK_SLEW ?= 0.12
+ECO_CLOCK_SLEW_CORNER ?= typ
+ECO_CLOCK_SLEW_CELL ?= sg13g2_buf_8
 ECO_SPEF_DIR = $(if $(filter 1,$(ECO_SIGNOFF_SPEF)),$(CURDIR)/build/signoff/eco-input-$(ECO_VARIANT)/parasitics)
 ECO_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(ECO_FROM)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(ECO_VARIANT)
@@ -67,15 +78,19 @@ eco: finish
 ifeq ($(ECO_SIGNOFF_SPEF),1)
 	signoff run signoff/tpp.toml --only parasitics -D variant=$(ECO_FROM) -j $(NUM_CORES) \
 		--out build/signoff/eco-input-$(ECO_VARIANT)
-	test -f $(ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+	test -f $(ECO_SPEF_DIR)/slow_1p08V_125C.spef -a -f $(ECO_SPEF_DIR)/typ_1p20V_25C.spef \
+		-a -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 endif
 	TPP_ECO_FROM=$(ECO_SOURCE) TPP_ECO_ESTIMATE=$(ECO_ESTIMATE) TPP_ECO_TREES=$(ECO_TREES) \
-		TPP_ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) \
-		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) MATCH_CELL_FOOTPRINT=$(ECO_MATCH_FOOTPRINT) \
+		TPP_ECO_SPEF_DIR=$(ECO_SPEF_DIR) TPP_ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) \
+		TPP_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) TPP_ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
+		TPP_ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS="$(ECO_CORNERS)" \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) MATCH_CELL_FOOTPRINT=$(ECO_MATCH_FOOTPRINT) \
 		SKIP_BUFFER_REMOVAL=$(ECO_SKIP_BUFFER_REMOVAL) \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_0_eco_repaired.odb
-	TPP_ECO_FROM=$(ECO_SOURCE) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	TPP_ECO_FROM=$(ECO_SOURCE) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS="$(ECO_CORNERS)" \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_route
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -75,6 +75,7 @@ proc eco_net_pins { } {
 
 read_source_spef
 eco_figures before
+eco_port_hold_margin $::env(TPP_ECO_FROM)/6_final.sdc $::env(TPP_ECO_PORT_HOLD_MARGIN)
 
 log_cmd remove_fillers
 
@@ -108,6 +109,13 @@ if { $trees } {
     }
   }
   puts "eco: [llength $tree_nets] nets changed by the tree steps keep their estimate"
+}
+
+# Clock pins of registers and macros over the slew limit get a buffer beside them (eco_lib.tcl). Their tree
+# nets keep the estimate, like the tree steps' nets above.
+if { [env_var_exists_and_non_empty TPP_ECO_CLOCK_SLEW] } {
+  lappend tree_nets {*}[eco_clock_sink_buffers $::env(TPP_ECO_CLOCK_SLEW_CORNER) $::env(TPP_ECO_CLOCK_SLEW) \
+    $::env(TPP_ECO_CLOCK_SLEW_CELL)]
 }
 
 # A fresh global route of every net first, whose usage the incremental route below counts against (an

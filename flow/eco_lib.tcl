@@ -92,3 +92,104 @@ proc eco_restore_guides { net list } {
     $guide setIsJumper $jumper
   }
 }
+
+# Hold margin at the ports. The flow's SDC gives each port one reference pin for every corner, while
+# sign-off picks the pin at the mean arrival of each corner in a session of its own: in run 23 the two
+# differed by about 0.04 ns at the typical and fast corners, and an input held by 0.02 ns in the round's
+# own timing missed by 0.02 and 0.07 ns at sign-off. Each minimum port delay of the SDC is set again here,
+# less the margin, so that the round's hold repair keeps that much in hand at the ports. The margin lives
+# only in the round's session: the SDC that the database is signed off with is the flow's.
+proc eco_port_hold_margin { sdc margin } {
+  if { $margin == 0 } {
+    return
+  }
+  set f [open $sdc]
+  set count 0
+  foreach line [split [read $f] "\n"] {
+    if { [regexp {^(set_(?:input|output)_delay)\s+(\S+)\s+(.*\s-min\s.*)$} $line -> command value rest] } {
+      eval $command [expr { $value - $margin }] $rest
+      incr count
+    }
+  }
+  close $f
+  if { $count == 0 } {
+    error "eco: no minimum port delay found in $sdc"
+  }
+  puts "eco: $count minimum port delays set $margin ns earlier for the hold repair"
+}
+
+# Worst slew at a pin at one corner, rise or fall.
+proc eco_pin_slew { pin corner } {
+  array set keys [list -corner $corner]
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set slew [$vertex slew_scenes_string $rf $scenes max 0 4]
+      if { $slew > $worst } {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Clock pins of registers and macros whose slew at the typical corner is over the limit. Cause in run 23:
+# a tree net whose driver sits north of the event-buffer column and whose loads sit south of it; the tree
+# builder estimates the wire straight across the SRAM, and the router takes it round through the west street
+# (1.3 mm for 0.45 mm between the pins, 301 ps at u_bist/sram_din[39]/CLK against sign-off's 150). Each such
+# net gets one buffer beside its slow sinks, which then see the buffer's edge; the buffer's input stays on
+# the long wire. Returns the nets whose pins changed.
+proc eco_clock_sink_buffers { corner limit cell } {
+  set changed {}
+  set sinks {}
+  set pins [get_pins -quiet [all_registers -edge_triggered -clock_pins]]
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+        if { [get_property $pin is_register_clock] } {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  foreach pin $pins {
+    set slew [eco_pin_slew $pin $corner]
+    if { $slew > $limit } {
+      lappend sinks [list [get_full_name $pin] $slew]
+    }
+  }
+  puts "eco: [llength $pins] register and macro clock pins read at $corner"
+  set by_net [dict create]
+  foreach entry $sinks {
+    lassign $entry name slew
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    dict lappend by_net $net $name
+    puts "eco: clock pin $name at [format %.3f $slew] ns ($corner) on $net"
+  }
+  set index 0
+  dict for {net pins} $by_net {
+    set xs 0
+    set ys 0
+    foreach name $pins {
+      set it [sta::sta_to_db_pin [get_pins $name]]
+      lassign [$it getAvgXY] ok x y
+      if { !$ok } {
+        set box [[$it getInst] getBBox]
+        set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+      set xs [expr { $xs + $x }]
+      set ys [expr { $ys + $y }]
+    }
+    set n [llength $pins]
+    set x [expr { $xs / $n / 1000.0 }]
+    set y [expr { $ys / $n / 1000.0 }]
+    log_cmd insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name eco_clk_sink_$index -net_name eco_clk_sink_net_$index
+    lappend changed $net
+    incr index
+  }
+  puts "eco: [llength $sinks] clock pins over [format %.3f $limit] ns at $corner, $index buffers"
+  return $changed
+}

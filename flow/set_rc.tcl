@@ -11,6 +11,13 @@ set ::rc_factors {
     R {layers 1.0 signal 1.314 clock 1.047}
   }
 }
+# The typical corner, loaded only by the repair round: sign-off's typical extraction is the nominal one, and
+# its slow corner takes the capacitance 1.12 times, so the typical factors are the slow ones over 1.12.
+set typ_c {}
+foreach {name value} [dict get $::rc_factors slow C] {
+  lappend typ_c $name [format %.3f [expr { $value / 1.12 }]]
+}
+dict set ::rc_factors typ [list C $typ_c R [dict get $::rc_factors slow R]]
 
 # platform values, read without applying them
 set ::platform_rc {}
@@ -41,7 +48,14 @@ proc rc_factor {corner quantity name} {
 
 # Scaled copy for each corner, after the slow corner's values without a corner: the tree builder reads
 # only those, and saw zero wire resistance and capacitance with the per-corner values alone (CTS-0104).
-foreach corner [concat slow [dict keys $::rc_factors]] scope [concat default [dict keys $::rc_factors]] {
+# Only the corners of the session are set (the flow's CORNERS; slow and fast where that is not set).
+set rc_corners {}
+foreach corner [dict keys $::rc_factors] {
+  if { [info exists ::env(CORNERS)] ? $corner in $::env(CORNERS) : $corner in {slow fast} } {
+    lappend rc_corners $corner
+  }
+}
+foreach corner [concat slow $rc_corners] scope [concat default $rc_corners] {
   foreach entry $::platform_rc {
     set command [lindex $entry 0]
     set words [lrange $entry 1 end]
