@@ -111,13 +111,6 @@ if { $trees } {
   puts "eco: [llength $tree_nets] nets changed by the tree steps keep their estimate"
 }
 
-# Clock pins of registers and macros over the slew limit get a buffer beside them (eco_lib.tcl). Their tree
-# nets keep the estimate, like the tree steps' nets above.
-if { [env_var_exists_and_non_empty TPP_ECO_CLOCK_SLEW] } {
-  lappend tree_nets {*}[eco_clock_sink_buffers $::env(TPP_ECO_CLOCK_SLEW_CORNER) $::env(TPP_ECO_CLOCK_SLEW) \
-    $::env(TPP_ECO_CLOCK_SLEW_CELL)]
-}
-
 # A fresh global route of every net first, whose usage the incremental route below counts against (an
 # incremental route started on a loaded database holds only part of the routes: RSZ-0074).
 # TPP_ECO_ESTIMATE=global_routing: the nets that the repair changes are estimated from the global routes,
@@ -153,10 +146,20 @@ foreach step {{repair_design_helper} {repair_timing_helper -setup} {repair_timin
 }
 eco_figures repaired
 
-# Legalise only the new and resized cells: the others are locked while the placer runs.
 if { !$steiner } {
   log_cmd global_route -start_incremental
 }
+
+# Clock pins of registers and macros over the slew limit get a buffer beside them (eco_lib.tcl), inside the
+# incremental window so that the router takes the new net. Inserted ahead of the round's global route, the
+# buffer changed that route, and the slew repair then stopped on an unrelated net (RSZ-0074).
+if { [env_var_exists_and_non_empty TPP_ECO_CLOCK_SLEW] } {
+  eco_clock_sink_buffers $::env(TPP_ECO_CLOCK_SLEW_CORNER) $::env(TPP_ECO_CLOCK_SLEW) \
+    $::env(TPP_ECO_CLOCK_SLEW_CELL)
+  eco_figures clock_sinks
+}
+
+# Legalise only the new and resized cells: the others are locked while the placer runs.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
