@@ -158,13 +158,25 @@ place-timing: place
 		$(OPENROAD) scripts/placed_timing.tcl | tee $(WORK_HOME)/place_timing/summary.txt
 	python3 scripts/slack_by_unit.py $(WORK_HOME)/place_timing/endpoints.txt | tee -a $(WORK_HOME)/place_timing/summary.txt
 
-.PHONY: clock-report power-sources signoff
+.PHONY: clock-report clock-report-final power-sources signoff
 
 # insertion delay and skew at every sink, from the built tree
 clock-report: cts
 	mkdir -p $(WORK_HOME)/clock
 	TPP_ODB=$(RESULTS)/4_cts.odb FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/clock_report.tcl \
 		| tee $(WORK_HOME)/clock/clock_report.txt
+
+# the same at every corner on the final database, from the sign-off run's extraction
+CLOCK_ODB ?= $(ECO_RESULTS)/6_final.odb
+CLOCK_SPEF_DIR ?= build/signoff/tpp/parasitics
+clock-report-final:
+	mkdir -p $(WORK_HOME)/clock
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+		test -f $(CLOCK_SPEF_DIR)/$$corner.spef || exit 1; \
+		TPP_ODB=$(CLOCK_ODB) TPP_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef TPP_CORNER=$${corner%%_*} FLOW_HOME=$(FLOW_HOME) \
+			$(OPENROAD) scripts/clock_report.tcl > $(WORK_HOME)/clock/clock_report_$${corner%%_*}.txt || exit 1; \
+		cat $(WORK_HOME)/clock/clock_report_$${corner%%_*}.txt; \
+	done
 
 # the committed feed points must match the floorplan's straps
 power-sources: floorplan

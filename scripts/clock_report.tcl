@@ -1,9 +1,29 @@
-# clock insertion delay and skew at every clock sink, slow corner, functional mode
+# clock insertion delay and skew at every clock sink, functional mode, one corner (slow unless TPP_CORNER)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set corner [expr {[info exists ::env(TPP_CORNER)] ? $::env(TPP_CORNER) : "slow"}]
+switch $corner {
+  slow {
+    set cell_corner slow_1p08V_125C
+    set sram_corner slow_1p08V_125C
+  }
+  typ {
+    set cell_corner typ_1p20V_25C
+    set sram_corner typ_1p20V_25C
+  }
+  fast {
+    set cell_corner fast_1p32V_m40C
+    # the kit's only fast view of the SRAMs
+    set sram_corner fast_1p32V_m55C
+  }
+  default {
+    utl::error FLW 952 "unknown corner $corner"
+  }
+}
+puts "corner $corner"
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 foreach sram {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
-  read_liberty $sram_lib/${sram}_slow_1p08V_125C.lib
+  read_liberty $sram_lib/${sram}_$sram_corner.lib
 }
 read_db $::env(TPP_ODB)
 read_sdc constraints/func.sdc
