@@ -190,10 +190,16 @@ power-sources: floorplan
 VIEWS ?= build/views
 VIEWS_ODB ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
-VIEWS_PARASITICS ?= extract
+# parasitics from the sign-off run of the same database (signoff), from OpenRCX with the flow's rules
+# (extract) or from the placement estimate (placement)
+VIEWS_PARASITICS ?= signoff
+VIEWS_SPEF_DIR ?= build/signoff/tpp/parasitics
+VIEWS_SPEF = $(addprefix $(VIEWS_SPEF_DIR)/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
 VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit
 
 views:
+	$(if $(filter signoff,$(VIEWS_PARASITICS)),for spef in $(VIEWS_SPEF); do \
+		test -f $$spef || { echo "views: sign-off parasitics $$spef are missing"; exit 1; }; done)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/constraints $(VIEWS)/logs
 	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS)/tpp.gds)
@@ -201,7 +207,8 @@ views:
 		$(VIEWS_OPENROAD) scripts/views.tcl > $(VIEWS)/logs/abstract.log 2>&1
 	for corner in slow typ fast; do \
 		TPP_ODB=$(VIEWS_ODB) TPP_OUT=$(VIEWS) TPP_VIEW=timing TPP_CORNER=$$corner TPP_SDC=constraints/views.sdc \
-			TPP_PARASITICS=$(VIEWS_PARASITICS) $(VIEWS_OPENROAD) scripts/views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 \
+			TPP_PARASITICS=$(VIEWS_PARASITICS) TPP_SPEF_DIR=$(VIEWS_SPEF_DIR) \
+			$(VIEWS_OPENROAD) scripts/views.tcl > $(VIEWS)/logs/$$corner.log 2>&1 \
 			|| exit 1; \
 	done
 	TPP_ODB=$(VIEWS_ODB) TPP_OUT=$(VIEWS)/tpp_pins.csv $(VIEWS_OPENROAD) scripts/pin_order.tcl > $(VIEWS)/logs/pins.log 2>&1
@@ -209,12 +216,23 @@ views:
 		constraints/ports_func.sdc constraints/ports_shift.sdc constraints/crossings.sdc $(VIEWS)/constraints/
 	$(MAKE) --no-print-directory views-check VIEWS=$(VIEWS) VIEWS_ODB=$(VIEWS_ODB)
 
+# every check runs even after a failure, and the flat timing of each corner is logged in $(VIEWS)/logs
 views-check:
-	TPP_ODB=$(VIEWS_ODB) TPP_VIEWS=$(VIEWS) TPP_CHECK=views $(VIEWS_OPENROAD) scripts/views_check.tcl
+	status=0; \
+	TPP_ODB=$(VIEWS_ODB) TPP_VIEWS=$(VIEWS) TPP_CHECK=views $(VIEWS_OPENROAD) scripts/views_check.tcl || status=1; \
 	for netlist in tpp.v tpp_pg.v; do \
-		TPP_VIEWS=$(VIEWS) TPP_CHECK=netlist TPP_NETLIST=$$netlist $(VIEWS_OPENROAD) scripts/views_check.tcl || exit 1; \
-	done
+		TPP_VIEWS=$(VIEWS) TPP_CHECK=netlist TPP_NETLIST=$$netlist $(VIEWS_OPENROAD) scripts/views_check.tcl || status=1; \
+	done; \
+	for corner in slow typ fast; do \
+		rm -f $(VIEWS)/logs/flat_$$corner.txt; \
+		TPP_VIEWS=$(VIEWS) TPP_CHECK=flat TPP_CORNER=$$corner TPP_FIGURES=$(VIEWS)/logs/flat_$$corner.txt \
+			$(VIEWS_OPENROAD) scripts/views_check.tcl > $(VIEWS)/logs/flat_$$corner.log 2>&1 || status=1; \
+		TPP_VIEWS=$(VIEWS) TPP_CHECK=arcs TPP_CORNER=$$corner TPP_FIGURES=$(VIEWS)/logs/flat_$$corner.txt \
+			$(VIEWS_OPENROAD) scripts/views_check.tcl || status=1; \
+	done; \
+	exit $$status
 
+# the last case holds a broken slow model to the flat timing that views-check kept
 views-selftest:
 	rm -rf build/views-dev/selftest
 	mkdir -p build/views-dev/selftest
@@ -233,6 +251,18 @@ views-selftest:
 		echo "views_check passed a slow-corner SPEF without its first net"; exit 1; fi
 	grep -q "FAIL parasitics tpp_slow.spef" build/views-dev/selftest/netlist.log
 	@echo "views_check rejects a slow-corner SPEF without its first net"
+	mkdir -p build/views-dev/selftest/arcs
+	cp $(VIEWS)/tpp.v $(VIEWS)/tpp.lef build/views-dev/selftest/arcs/
+	awk '/pin\("ro_data\[0\]"\)/ {pin = 1} pin && /^    }$$/ {pin = 0} pin && /cell_(rise|fall)\(/ {table = 1} \
+		table && /values\(/ {match($$0, /"[^"]*"/); count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ","); \
+		list = ""; for (i = 1; i <= count; i++) list = list (i > 1 ? "," : "") sprintf("%.5f", values[i] * 1.1); \
+		sub(/"[^"]*"/, "\"" list "\""); table = 0} {print}' \
+		$(VIEWS)/tpp_slow.lib > build/views-dev/selftest/arcs/tpp_slow.lib
+	if TPP_VIEWS=build/views-dev/selftest/arcs TPP_CHECK=arcs TPP_CORNER=slow TPP_FIGURES=$(VIEWS)/logs/flat_slow.txt \
+		$(VIEWS_OPENROAD) scripts/views_check.tcl > build/views-dev/selftest/arcs.log 2>&1; then \
+		echo "views_check passed a slow model with the clock-to-output of ro_data[0] 10% late"; exit 1; fi
+	grep -q "FAIL arcs tpp_slow.lib ro_data\[0\]" build/views-dev/selftest/arcs.log
+	@echo "views_check rejects a slow model with the clock-to-output of ro_data[0] 10% late"
 
 .PHONY: scan-sim scan-sim-selftest four-state four-state-selftest
 

@@ -12,9 +12,11 @@ Hand-off views
 ``make views`` builds the views from the routed and repaired database (``eco/6_final.odb`` and
 ``eco/6_final.gds``) into ``build/views/`` and then runs ``make views-check`` on them. Run 13's views were
 built this way, with parasitics extracted from the routed wires, and passed the check; so were run 18's
-(runs 16 and 18, as steps of ``make signoff``). The check ignores
+(runs 16 and 18, as steps of ``make signoff``). The views now take the parasitics of the sign-off run
+instead, so the sign-off extraction of the same database must be in place first. The check ignores
 cell outputs that drive nothing, such as the clock tree's dummy loads, when it looks for drivers without
-parasitics; ``make views-selftest`` sees it fail on an abstract without a port and on a SPEF without a net.
+parasitics. ``make views-selftest`` sees it fail on an abstract without a port, on a SPEF without a net and
+on a slow model whose clock-to-output at ``ro_data[0]`` is 10% late.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,7 @@ parasitics; ``make views-selftest`` sees it fail on an abstract without a port a
      - ``write_verilog``
    * - parasitics
      - ``tpp_slow.spef``, ``tpp_typ.spef``, ``tpp_fast.spef``
-     - OpenRCX
+     - copies of the sign-off run's OpenRCX extraction
    * - constraints
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - copies, with the files they source
@@ -53,13 +55,20 @@ parasitics; ``make views-selftest`` sees it fail on an abstract without a port a
 ``scripts/views.tcl`` writes the abstract and the netlists in one OpenROAD session, and the parasitics and
 timing model of each corner in a session of its own, because a session with both corners gives the fast view
 the slow clock-to-output and hides hold misses at the chip level. Each written file except the pin order,
-whose format has no comments, begins with a comment line that names the script and the database. ``tpp.v``
+whose format has no comments, begins with a comment line that names the script and the database, or the
+sign-off SPEF that a parasitics view copies. ``tpp.v``
 leaves out the cells without signal pins (fill and decap), and ``tpp_pg.v`` keeps every cell with its supply
 connections for LVS.
 
-The parasitics are extracted with the flow's rules for the kit, which are nominal. The slow corner scales the
-capacitance by 1.12 and the fast corner by 0.88, as sign-off does. The SRAMs are timed by their -55 C view,
-which is the only fast view the kit has for them.
+The parasitics of each corner are the sign-off run's own SPEF (``slow_1p08V_125C.spef``,
+``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef`` in ``VIEWS_SPEF_DIR``, by default
+``build/signoff/tpp/parasitics``), so that the chip times the block on the wires that sign-off judged.
+Sign-off extracts with the kit's nominal rules and its own via resistances, and scales the capacitance of
+the slow and fast corners by 1.12 and 0.88 through the file's ``C_UNIT``. The views copy each file whole
+behind the stamp line and write the timing model from it. A missing file stops ``make views`` before the
+old views are removed. ``VIEWS_PARASITICS=extract`` extracts with the flow's rules instead and scales the
+capacitance in the same way, and ``VIEWS_PARASITICS=placement`` serves a placed database. The SRAMs are
+timed by their -55 C view, which is the only fast view the kit has for them.
 
 The timing models are written with the clocks propagated and ``constraints/views.sdc`` read. That file holds
 the clocks, ``test_mode`` at 0 and the crossing exceptions of the functional mode, but no driving cell,
@@ -102,8 +111,21 @@ The pin order has one row for each pin shape, so each supply net has a row for e
 - the pin order lists every signal port once and every supply port
 - both netlists link in OpenROAD against the kit's LEF and Liberty with the abstract's ports, and each SPEF
   annotates every driven net of ``tpp.v``
+- at each corner, the model agrees with the flat timing of ``tpp.v`` and that corner's SPEF at sample ports
+  (``adc_row[0]``, ``ro_ready``, ``paddr[2]`` and ``pwdata[0]`` in setup and hold slack, ``ro_data[0]``,
+  ``cand_valid``, ``prdata[0]`` and ``pready`` in late and early clock-to-output)
 
-``make views-selftest`` removes ``adc_row[5]`` from a copy of the abstract and expects the check to fail.
+The arcs check times the flat netlist in one OpenROAD session and the model, instantiated in a wrapper with
+the block's ports, in another, each with one corner only. Both read ``constraints/views.sdc`` with the clocks
+propagated, an ideal input transition, a load of 20 fF at every output and port delays of 1 ns at the
+sample ports. A figure passes within 2% of its flat path delay, or 10 ps for shorter paths. The transition is
+ideal because the models are written at an ideal transition and their arcs have no transition axis. A slower
+edge at ``clk`` or ``pclk`` delays the block's whole tree in the flat timing, and the model does not show it.
+Every check of ``make views-check`` runs even when an earlier one fails.
+
+``make views-selftest`` removes ``adc_row[5]`` from a copy of the abstract, the first net from a copy of the
+slow SPEF, and scales the clock-to-output tables of ``ro_data[0]`` in a copy of the slow model by 1.1, and
+expects the check to fail on each.
 
 Power
 =====

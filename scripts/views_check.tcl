@@ -29,22 +29,185 @@ proc first_line {path} {
   return $line
 }
 
+# the kit's cells at one corner, with the SRAMs' -55 C view for the fast one
+proc read_cells {corner} {
+  set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+  set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+  set conditions [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
+  lassign $conditions cell_conditions sram_conditions
+  read_lef $::platform/lef/sg13g2_tech.lef
+  read_lef $::platform/lef/sg13g2_stdcell.lef
+  foreach sram $srams {
+    read_lef $sram_dir/lef/$sram.lef
+  }
+  read_liberty $::platform/lib/sg13g2_stdcell_$cell_conditions.lib
+  foreach sram $srams {
+    read_liberty $sram_dir/lib/${sram}_$sram_conditions.lib
+  }
+}
+
+# sample ports of the arc check and the clock of each
+set sample_ports {
+  adc_row[0] clk
+  ro_ready clk
+  paddr[2] pclk
+  pwdata[0] pclk
+  ro_data[0] clk
+  cand_valid clk
+  prdata[0] pclk
+  pready pclk
+}
+set sample_delay 1.0
+set sample_load 0.020
+set sample_sdc [file join [file dirname [file dirname [file normalize [info script]]]] constraints views.sdc]
+
+# The models' setup, hold and clock-to-output arcs have no input transition axis and are written at an
+# ideal transition, so both timings are taken there. A slower edge at clk or pclk delays the whole tree
+# in the flat timing but not in the model.
+set sample_transition 0.0
+
+proc sample_constraints {} {
+  global sample_ports sample_delay sample_load sample_transition sample_sdc
+  read_sdc $sample_sdc
+  set_propagated_clock [all_clocks]
+  set_input_transition $sample_transition [all_inputs]
+  set_load $sample_load [all_outputs]
+  foreach {port clock} $sample_ports {
+    if {[get_property [get_ports $port] direction] eq "input"} {
+      set_input_delay $sample_delay -clock $clock [get_ports $port]
+    } else {
+      set_output_delay $sample_delay -clock $clock [get_ports $port]
+    }
+  }
+}
+
+# An input's figures are its worst setup and hold slack, an output's its latest and earliest arrival.
+# Each comes with the delay of its path, which sets the limit of the comparison.
+proc sample_timing {} {
+  global sample_ports sample_delay
+  set figures {}
+  foreach {port clock} $sample_ports {
+    set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+    foreach min_max {max min} {
+      if {$input} {
+        set ends [find_timing_paths -from [get_ports $port] -path_delay $min_max]
+      } else {
+        set ends [find_timing_paths -to [get_ports $port] -path_delay $min_max]
+      }
+      set figure none
+      foreach end $ends {
+        set slack [sta::time_sta_ui [$end slack]]
+        set arrival [sta::time_sta_ui [$end data_arrival_time]]
+        if {$input && ($figure eq "none" || $slack < [lindex $figure 0])} {
+          set figure [list $slack [expr {$arrival - $sample_delay}]]
+        } elseif {!$input && $figure eq "none"} {
+          set figure [list $arrival $arrival]
+        }
+      }
+      dict set figures $port $min_max $figure
+    }
+  }
+  return $figures
+}
+
+if {$::env(TPP_CHECK) eq "flat"} {
+  # times the plain netlist with one corner's parasitics at the sample ports, for the arcs check
+  set corner $::env(TPP_CORNER)
+  read_cells $corner
+  read_verilog $views/tpp.v
+  link_design tpp
+  read_spef $views/tpp_$corner.spef
+  sample_constraints
+  set figures [sample_timing]
+  set file [open $::env(TPP_FIGURES) w]
+  puts $file $figures
+  close $file
+  exit
+}
+
+if {$::env(TPP_CHECK) eq "arcs"} {
+  # times the model of one corner inside a wrapper at the sample ports and holds it to the flat timing
+  set corner $::env(TPP_CORNER)
+  set liberty tpp_$corner.lib
+  set figures_path $::env(TPP_FIGURES)
+  if {![file exists $figures_path]} {
+    result 0 arcs "$liberty: no flat timing in $figures_path"
+    exit 1
+  }
+  set file [open $figures_path]
+  set flat [read $file]
+  close $file
+
+  # wrapper with the block's ports, taken from the plain netlist's module header
+  set file [open $views/tpp.v]
+  set declarations {}
+  set names {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);} $line -> direction range name]} {
+      lappend declarations "  $direction $range$name;"
+      lappend names $name
+    } elseif {[llength $names] > 0} {
+      break
+    }
+  }
+  close $file
+  set file [file tempfile wrapper tpp_top.v]
+  puts $file "module tpp_top ([join $names {, }]);"
+  puts $file [join $declarations \n]
+  puts $file "  tpp u_tpp ([join [lmap name $names {format .%s(%s) $name $name}] {, }]);"
+  puts $file endmodule
+  close $file
+
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef -library $views/tpp.lef
+  read_liberty $views/$liberty
+  read_verilog $wrapper
+  file delete $wrapper
+  link_design tpp_top
+  # the crossing exceptions name registers inside the block, which the model has folded into its arcs
+  suppress_message STA 349
+  suppress_message STA 471
+  sample_constraints
+  set model [sample_timing]
+
+  # The limit is 2% of the flat path delay and at least 10 ps. That leaves room for the load table's
+  # interpolation and the rounding of the written values, and is far below the spread between corners.
+  foreach {port clock} $sample_ports {
+    set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+    set ok 1
+    set details {}
+    foreach min_max {max min} label [expr {$input ? {setup hold} : {late early}}] {
+      set model_figure [dict get $model $port $min_max]
+      set flat_figure none
+      if {[dict exists $flat $port $min_max]} {
+        set flat_figure [dict get $flat $port $min_max]
+      }
+      if {$model_figure eq "none" || $flat_figure eq "none"} {
+        set ok 0
+        lappend details "$label model [lindex $model_figure 0] flat [lindex $flat_figure 0]"
+        continue
+      }
+      lassign $model_figure model_value
+      lassign $flat_figure flat_value path_delay
+      set limit [expr {max(0.010, 0.02 * abs($path_delay))}]
+      if {abs($model_value - $flat_value) > $limit} {
+        set ok 0
+      }
+      lappend details [format "%s model %.3f flat %.3f limit %.3f" $label $model_value $flat_value $limit]
+    }
+    set quantity [expr {$input ? "slack against $clock" : "clock-to-output from $clock"}]
+    result $ok arcs "$liberty $port: $quantity, [join $details {, }] ns"
+  }
+  puts "views_check arcs $liberty: $failures failures"
+  exit [expr {$failures > 0}]
+}
+
 if {$::env(TPP_CHECK) eq "netlist"} {
   # links the netlists as the chip would, then annotates the plain one with each corner's parasitics
   set netlist $::env(TPP_NETLIST)
-  set srams {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
-  set sram_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-  set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-  read_lef $platform/lef/sg13g2_tech.lef
-  read_lef $platform/lef/sg13g2_stdcell.lef
-  foreach sram $srams {
-    read_lef $sram_lef/$sram.lef
-  }
+  read_cells slow
   read_lef -library $views/tpp.lef
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  foreach sram $srams {
-    read_liberty $sram_lib/${sram}_slow_1p08V_125C.lib
-  }
   # the cells' supply pins are pg_pins in Liberty, so the timer warns on every supply connection
   suppress_message STA 201
   read_verilog $views/$netlist
