@@ -171,19 +171,33 @@ longer than the estimate (run 11 ended with 372 slew and 154 capacitance misses)
 repair round on the routed database:
 
 1. ``signoff run signoff/tpp.toml --only parasitics`` extracts the routed database as sign-off does
-   (``ECO_SIGNOFF_SPEF=1``), and the round reads its slow and fast SPEF, one per corner. Run 13's round read
-   the flow's own SPEF, whose capacitance is the nominal one where sign-off's slow corner takes 1.12 times
-   it, and it ended at -0.53 ns in its own timing against -1.26 ns at sign-off (run 17).
+   (``ECO_SIGNOFF_SPEF=1``), and the round reads its slow, typical and fast SPEF, one per corner
+   (``ECO_CORNERS``). Run 13's round read the flow's own SPEF, whose capacitance is the nominal one where
+   sign-off's slow corner takes 1.12 times it, and it ended at -0.53 ns in its own timing against -1.26 ns
+   at sign-off (run 17). The typical corner is loaded because sign-off checks hold there too, and run 23
+   missed hold at the typical corner only because the round never saw it.
 2. ``flow/eco_trees.tcl`` sizes every buf_1 and buf_2 on the reset trees up to buf_4 (``ECO_TREES=reset``):
    the flow's fan-out repair builds those trees of the smallest buffers, and its timing repair leaves
    recovery paths alone. Repeaters on slow clock nets (``ECO_TREES=1``) are kept out (run 17).
 3. ``flow/eco.tcl`` routes every net globally so that the resizer can rebuffer along complete routes, and
-   repairs slew and capacitance (20% margin), setup and hold. The repair may change a cell's footprint,
-   and removes no buffers (``ECO_SKIP_BUFFER_REMOVAL=1``): a removal merges two nets, and the global router
-   then stopped on a net that the slew repair had made (GRT-0013, run 17).
-4. Only new and resized cells are legalised; the wires come off every net whose pins changed or moved, and
+   repairs slew and capacitance (20% margin), setup (0.02 ns margin) and hold. The repair may change a
+   cell's footprint, and removes no buffers (``ECO_SKIP_BUFFER_REMOVAL=1``): a removal merges two nets, and
+   the global router then stopped on a net that the slew repair had made (GRT-0013, run 17).
+4. Hold is repaired with a margin of 0.1 ns (``ECO_HOLD_MARGIN``), and the minimum port delays are set a
+   further 0.1 ns earlier for the round only (``ECO_PORT_HOLD_MARGIN``). The flow's SDC gives each port one
+   reference pin for all corners, while sign-off picks the pin at the mean arrival of each corner in a
+   session of its own. The two differed by about 0.04 ns in run 23, and its routing after the hold repair
+   moved the worst input by another 0.09 ns, so an input held by 0.052 ns in the round missed by 0.068 ns
+   at sign-off.
+5. Inside the incremental window, every register or SRAM clock pin whose slew at the typical corner is over
+   120 ps (sign-off's limit is 150 ps) gets a buf_8 beside it (``ECO_CLOCK_SLEW``). In run 23 one tree net
+   had its driver north of EB0 and three loads south of it; the tree builder counts the wire straight across
+   the SRAM, and the router takes it round the west street (1.3 mm of wire for 0.45 mm between the pins,
+   301 ps at ``u_bist/sram_din[39]``). Inserted before the round's global route, the buffer changed that
+   route and the slew repair stopped on another net (RSZ-0074).
+6. Only new and resized cells are legalised; the wires come off every net whose pins changed or moved, and
    every other net gets its own guides back. ``flow/eco_route.tcl`` routes those nets in a session of its
-   own, repairs antennas (up to three rounds) and fills.
+   own, repairs antennas (up to five rounds, with a 20% margin) and fills.
 
 The flow's final report and GDS steps run on the result (``build/flow/results/ihp-sg13g2/tpp/eco``),
 which is what the sign-off run judges. Tool limits that shaped it: after ``extract_parasitics`` in a

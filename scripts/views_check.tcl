@@ -62,10 +62,9 @@ set sample_delay 1.0
 set sample_load 0.020
 set sample_sdc [file join [file dirname [file dirname [file normalize [info script]]]] constraints views.sdc]
 
-# The models' setup, hold and clock-to-output arcs have no input transition axis and are written at an
-# ideal transition, so both timings are taken there. A slower edge at clk or pclk delays the whole tree
-# in the flat timing but not in the model.
-set sample_transition 0.0
+# The models are written for the 100 ps input edge of views.sdc, and their arcs have no transition axis,
+# so both timings are taken at that edge.
+set sample_transition [expr {[info exists ::env(TPP_TRANSITION)] ? $::env(TPP_TRANSITION) : 0.1}]
 
 proc sample_constraints {} {
   global sample_ports sample_delay sample_load sample_transition sample_sdc
