@@ -125,8 +125,10 @@ def main():
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    view.zoom_fit()
-    view.save_image(out_file, width, int(width * 0.45))
+    # zoom_fit leaves the legend's text out of the frame
+    frame = db.DBox(x0 - 20, y0 - 20, key_x + 480, y1 + 20)
+    view.zoom_box(frame)
+    view.save_image(out_file, width, int(width * frame.height() / frame.width()))
     print(f"unit_picture: wrote {out_file} ({len(placed)} components)")
 
 
