@@ -37,6 +37,8 @@ ECO_CORNERS ?= slow typ fast
 # run 23's round met hold by 0.052 ns in its own timing, and sign-off read -0.068 ns at an input
 ECO_HOLD_MARGIN ?= 0.1
 ECO_PORT_HOLD_MARGIN ?= 0.1
+# hold uncertainty at the SRAMs' clock pins in the round (flow/eco_lib.tcl): the SDC's 0.05 ns and 0.1 ns more
+ECO_MACRO_HOLD_UNCERTAINTY ?= 0.15
 # clock pins of registers and macros slower than this at the corner get a buffer beside them (empty: none);
 # sign-off's limit is 150 ps at the typical corner
 ECO_CLOCK_SLEW ?= 0.12
@@ -83,6 +85,7 @@ ifeq ($(ECO_SIGNOFF_SPEF),1)
 endif
 	TPP_ECO_FROM=$(ECO_SOURCE) TPP_ECO_ESTIMATE=$(ECO_ESTIMATE) TPP_ECO_TREES=$(ECO_TREES) \
 		TPP_ECO_SPEF_DIR=$(ECO_SPEF_DIR) TPP_ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) \
+		TPP_ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
 		TPP_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) TPP_ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
 		TPP_ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS="$(ECO_CORNERS)" \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) MATCH_CELL_FOOTPRINT=$(ECO_MATCH_FOOTPRINT) \

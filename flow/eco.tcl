@@ -76,6 +76,7 @@ proc eco_net_pins { } {
 read_source_spef
 eco_figures before
 eco_port_hold_margin $::env(TPP_ECO_FROM)/6_final.sdc $::env(TPP_ECO_PORT_HOLD_MARGIN)
+eco_macro_hold_uncertainty $::env(TPP_ECO_MACRO_HOLD_UNCERTAINTY)
 
 log_cmd remove_fillers
 

@@ -193,3 +193,20 @@ proc eco_clock_sink_buffers { corner limit cell } {
   puts "eco: [llength $sinks] clock pins over [format %.3f $limit] ns at $corner, $index buffers"
   return $changed
 }
+
+# Hold margin at the SRAMs. Their data and BIST inputs need up to 0.38 ns of hold at the fast corner, and in
+# a trial round on run 23's database four of them that the round held by 0.095 ns or more read between
+# -0.002 and +0.01 ns at sign-off, behind repeaters that the round's slew repair had put on long nets. A
+# hold uncertainty on the SRAMs' clock pins, for the round's session only, keeps that margin in hand there.
+# It replaces the clocks' own hold uncertainty at those pins, so it is given in full.
+proc eco_macro_hold_uncertainty { uncertainty } {
+  if { $uncertainty eq "" } {
+    return
+  }
+  set pins [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "is_clock"]
+  if { [llength $pins] == 0 } {
+    error "eco: no SRAM clock pins found"
+  }
+  set_clock_uncertainty -hold $uncertainty $pins
+  puts "eco: hold uncertainty $uncertainty ns at [llength $pins] SRAM clock pins"
+}
