@@ -44,6 +44,8 @@ ECO_MACRO_HOLD_UNCERTAINTY ?= 0.15
 ECO_CLOCK_SLEW ?= 0.12
 ECO_CLOCK_SLEW_CORNER ?= typ
 ECO_CLOCK_SLEW_CELL ?= sg13g2_buf_8
+# repairs of the round: design (slew, capacitance), setup, hold
+ECO_STEPS ?= design setup hold
 ECO_SPEF_DIR = $(if $(filter 1,$(ECO_SIGNOFF_SPEF)),$(CURDIR)/build/signoff/eco-input-$(ECO_VARIANT)/parasitics)
 ECO_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(ECO_FROM)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(ECO_VARIANT)
@@ -74,6 +76,14 @@ finish:
 
 # one repair round on the routed database with extracted parasitics (flow/eco.tcl), then the flow's final
 # report and GDS of the eco variant
+# A second round on the repaired database (run 24's last setup misses): gate sizing and pin swaps alone, with
+# the Steiner estimate, since a second global-route estimate on a repaired database stops the resizer
+# (RSZ-0074, runs 14 and 17) and sizing makes no new net that would need guides.
+eco2:
+	$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_ESTIMATE=placement ECO_STEPS=setup \
+		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_SETUP_MARGIN=0.05 SETUP_MOVE_SEQUENCE=sizeup,swap SKIP_LAST_GASP=1 \
+		SKIP_GATE_CLONING=1
+
 eco: finish
 	rm -rf $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS)) \
 		$(subst /results/,/objects/,$(ECO_RESULTS))
@@ -84,7 +94,7 @@ ifeq ($(ECO_SIGNOFF_SPEF),1)
 		-a -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 endif
 	TPP_ECO_FROM=$(ECO_SOURCE) TPP_ECO_ESTIMATE=$(ECO_ESTIMATE) TPP_ECO_TREES=$(ECO_TREES) \
-		TPP_ECO_SPEF_DIR=$(ECO_SPEF_DIR) TPP_ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) \
+		TPP_ECO_SPEF_DIR=$(ECO_SPEF_DIR) TPP_ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) TPP_ECO_STEPS="$(ECO_STEPS)" \
 		TPP_ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
 		TPP_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) TPP_ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
 		TPP_ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS="$(ECO_CORNERS)" \

@@ -137,7 +137,16 @@ read_source_spef $tree_nets
 if { $steiner } {
   log_cmd global_route -start_incremental
 }
-foreach step {{repair_design_helper} {repair_timing_helper -setup} {repair_timing_helper -hold}} {
+# TPP_ECO_STEPS picks the repairs (design, setup, hold); a second round on a repaired database runs setup
+# alone, by sizing, with the Steiner estimate (Makefile, eco2).
+set steps {}
+foreach {name command} {design {repair_design_helper} setup {repair_timing_helper -setup}
+  hold {repair_timing_helper -hold}} {
+  if { $name in $::env(TPP_ECO_STEPS) } {
+    lappend steps $command
+  }
+}
+foreach step $steps {
   if { [catch { {*}$step } message] } {
     if { $steiner || !$trees } {
       error $message
