@@ -156,6 +156,26 @@ foreach step $steps {
 }
 eco_figures repaired
 
+# Cells sized by hand from sign-off's worst paths (TPP_ECO_RESIZE, lines of instance and master)
+if { [env_var_exists_and_non_empty TPP_ECO_RESIZE] } {
+  set resize [open $::env(TPP_ECO_RESIZE)]
+  foreach line [split [read $resize] "\n"] {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if { $inst eq "NULL" || $master eq "NULL" } {
+      error "eco: cannot size $name to $master_name"
+    }
+    puts "eco: $name [[$inst getMaster] getName] to $master_name"
+    $inst swapMaster $master
+  }
+  close $resize
+  eco_figures resized
+}
+
 if { !$steiner } {
   log_cmd global_route -start_incremental
 }

@@ -30,9 +30,12 @@ step() {
 
 step flow make --no-print-directory finish NUM_CORES="$flow_cores"
 step eco make --no-print-directory eco NUM_CORES="$eco_cores"
-# without a repaired database, the sign-off run judges the flow's own 6_final (and says so in its log)
-variant=eco
-[ -f build/flow/results/ihp-sg13g2/tpp/eco/6_final.gds ] || variant=base
+step eco2 make --no-print-directory eco2 NUM_CORES="$eco_cores"
+# the sign-off run judges the last repaired database that was built, and says which
+variant=base
+for round in eco eco2; do
+  [ -f build/flow/results/ihp-sg13g2/tpp/$round/6_final.gds ] && variant=$round
+done
 echo "sign-off run on the $variant database"
 step signoff signoff run signoff/tpp.toml -D variant=$variant -j "$jobs" --out build/signoff/tpp
 step floorplan-targets make --no-print-directory check-floorplan TPP_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
