@@ -199,6 +199,13 @@ repair round on the routed database:
    every other net gets its own guides back. ``flow/eco_route.tcl`` routes those nets in a session of its
    own, repairs antennas (up to five rounds, with a 20% margin) and fills.
 
+Two more rounds run on the repaired database. ``make eco2`` repairs setup alone by gate sizing and pin
+swaps, with the Steiner estimate for the nets that it touches: a global-route estimate on a repaired
+database stopped the resizer (RSZ-0074, runs 14 and 17), and sizing makes no net that would need new
+guides. ``make eco3`` sizes the cells listed in ``flow/eco_resize.txt``, which are chosen by reading
+sign-off's worst paths of the round before. In run 24 the second round took the first round's -0.037 ns
+to -0.021 ns, and the third, one buf_1 fanout buffer sized to buf_4, to +0.070 ns.
+
 The flow's final report and GDS steps run on the result (``build/flow/results/ihp-sg13g2/tpp/eco``),
 which is what the sign-off run judges. Tool limits that shaped it: after ``extract_parasitics`` in a
 session, the detailed router cannot read the wires back (DRT-1010, non-orthogonal wires, seen on a small

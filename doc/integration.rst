@@ -2,21 +2,280 @@
 Integration notes
 =================
 
-``tpp`` is delivered as a flat hard macro in IHP SG13G2 with its own power grid. This page gives what the chip
-needs to place, power, clock and time it. Ports and registers are in :doc:`interface`, the floorplan in
-:doc:`floorplan`.
+``tpp`` is delivered as a flat hard macro in IHP SG13G2 with its own power grid, six SRAMs and eight scan
+chains. This page gives what the chip needs to place, power, clock, time and test it. Ports and registers
+are in :doc:`interface`, the floorplan in :doc:`floorplan`. Figures come from run 24 (runs/r24_make_signoff.rst),
+whose database the hand-off views are built from. That database gives SIGNOFF PASS in both modes.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 2,029.28 x 1,025.48 um (2,080,986 um2), origin at the south-west corner
+   * - core
+     - 2,009.28 x 1,005.48 um, 10 um in from every edge (the standard-cell rows cover 2,008.80 x 1,001.70 um)
+   * - routing layers
+     - Metal1 to Metal5 for signals, TopMetal1 for the supply straps; TopMetal2 is free over the whole block
+   * - obstructions (abstract)
+     - Metal1 to Metal5 and TopMetal1 over the whole block, except the pins
+
+Every signal pin is a Metal2 shape on the north and south edges and a Metal3 shape on the west edge, on whole
+routing tracks. The east edge has no pins. ``tpp_pins.csv`` gives every pin's edge, order, layer and centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span
+     - Pitch (um)
+   * - ``adc_valid``, ``adc_row[209:0]``
+     - south
+     - Metal2
+     - from the east street to 20 um short of the east edge
+     - 4.80
+   * - ``ro_*``
+     - north
+     - Metal2
+     - over the east street
+     - 1.44
+   * - ``clk``
+     - north
+     - Metal2
+     - 40 um east of the east street
+     -
+   * - ``cand_*``
+     - north
+     - Metal2
+     - the last 80% of the region east of the street
+     - 5.76
+   * - ``bist_*``
+     - west
+     - Metal3
+     - along the event-buffer column
+     - 3.36
+   * - ``sb_*``, ``scan_*``, ``test_mode``, ``rst_n``, ``pclk``, ``presetn``, APB
+     - west
+     - Metal3
+     - under the column
+     - 1.26
+
+The pin order is not frozen until the chip's floorplan freeze. A change is made in ``flow/pins.tcl`` and
+needs a new run of the flow.
+
+Power
+=====
+
+The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide at a pitch of 100.8 um, with VDD and
+VSS 50.4 um apart. Each strap runs the full height of the core. The block uses no TopMetal2. The chip is
+expected to run a TopMetal2 grid across the block and drop vias onto the straps.
+
+The static IR-drop limit of 3% per rail is shared between the chip and the block, because the drops add.
+The block's grid was analysed with its straps fed only where an assumed chip TopMetal2 grid of 200 um pitch
+crosses them (``signoff/tpp_power.toml``, checked against the floorplan by ``make power-sources``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's own drop (run 24)
+     - Left to the chip
+   * - VDD (1.2 V)
+     - 10.6 mV (0.886%)
+     - 25.4 mV (2.11%)
+   * - VSS
+     - 4.0 mV (0.337%)
+     - 32.0 mV (2.66%)
+
+The figures hold for the workload power of 74.6 mW at the typical corner and 133 MHz, and for feed points at
+200 um or closer. A coarser chip grid raises the block's share. The SRAM array supply (``VDDARRAY!``) is tied
+to VDD inside the block.
+
+Clocks
+======
+
+``clk`` enters on the north edge on Metal2 and ``pclk`` on the west edge on Metal3. The two clocks are
+asynchronous to each other. Each has its own tree inside the block, built by the flow from the pin, with
+buf_4 to buf_16 buffers and no inverters. The chip's tree must deliver each clock to the block's pin and
+account for the block's insertion delay given here and in the timing models.
+
+Insertion delay from the pin to the register clock pins (run 24, sign-off extraction, functional mode,
+late arrivals with the 5% derate, from ``make clock-report-final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Slow (ns), min / mean / max
+     - Typical (ns)
+     - Fast (ns)
+   * - clk registers on free branches
+     - 3,653
+     - 1.906 / 2.115 / 2.528
+     - 1.206 / 1.352 / 1.682
+     - 0.824 / 0.934 / 1.213
+   * - clk registers behind clock gates
+     - 3,649
+     - 1.704 / 2.020 / 2.150
+     - 1.113 / 1.300 / 1.390
+     - 0.766 / 0.889 / 0.954
+   * - clk SRAM clock pins
+     - 6
+     - 2.022 / 2.120 / 2.248
+     - 1.282 / 1.356 / 1.475
+     - 0.873 / 0.930 / 1.029
+   * - pclk registers
+     - 91
+     - 0.558 / 0.565 / 0.573
+     - 0.351 / 0.355 / 0.361
+     - 0.233 / 0.237 / 0.240
+
+Skew between any two clk registers is therefore up to 0.82 ns at the slow corner and 0.45 ns at the fast
+corner. Paths inside the block are timed with it, and the chip sees only the arrivals at port registers.
+Those lie within 0.382 ns of the mean at the slow corner and 0.253 ns at the fast (sign-off's limit is
+0.5 ns), at ``u_bist/bist_dout[43]`` and ``[49]``.
+
+The port budgets count from the mean arrival at the block's registers (2.07 ns at the slow corner and
+0.91 ns at the fast), so a chip that balances its own registers against that mean sees the budgets
+unchanged. The models are written for a 100 ps edge at
+``clk`` and ``pclk`` (``constraints/views.sdc``). A slower edge delays the whole tree: at 100 ps against an
+ideal edge, clock-to-output grew by 31 to 57 ps in the flat timing of run 23's database.
+
+Port budgets
+============
+
+Every budget is the specification's and counts from the mean clock arrival at the block's registers. An
+input budget is the latest arrival of the data after the clock edge at the chip's registers; an output budget
+is the time that the receiver needs before the next edge. The minimum delay of every port is 0, so the
+chip's hold margin at the block's inputs comes from the chip's own clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``adc_row``, ``adc_valid``
+     - clk, 7.5 ns
+     - 3.4
+     -
+   * - ``cand_data``, ``cand_valid``, ``cand_last``, ``cand_ready``
+     - clk
+     - 4.1
+     - 2.6
+   * - ``ro_data``, ``ro_valid``, ``ro_last``, ``ro_ready``
+     - clk
+     - 4.1
+     - 3.75
+   * - ``sb_*``, ``bist_*``, ``scan_*``, ``test_mode`` (functional mode)
+     - clk (``scan_in[7]`` and ``scan_out[7]`` on pclk)
+     - 4.1
+     - 3.75
+   * - APB (``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``prdata``, ``pready``, ``pslverr``)
+     - pclk, 25 ns
+     - 10.0
+     - 10.0
+   * - every port in the shift mode
+     - clk and pclk, 40 ns
+     - 10.0
+     - 10.0
+
+The budgets assume that every input is driven by an sg13g2_buf_4 and that every output drives 20 fF. Each
+input and output port has a buffer inside the block next to its pin. ``rst_n`` and ``presetn`` are
+asynchronous and are bounded from their pins by the reset synchronizers (see Resets).
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Behaviour
+   * - ``rst_n``, active low
+     - clk
+     - Asserts at once, asynchronously, and is released through a two-flop synchronizer on ``clk``. The
+       domain leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. While it is in reset,
+       ``cand_valid``, ``ro_valid`` and ``sb_taken`` are low, ``sb_busy`` is high, the row and sideband inputs
+       are ignored and an APB access completes at once with PSLVERR. SRAM contents are kept.
+   * - ``presetn``, active low
+     - pclk (APB front end)
+     - Asserts at once, asynchronously, and is released through a two-flop synchronizer on ``pclk``. The
+       domain leaves reset at the second rising edge of ``pclk`` after ``presetn`` rises. PREADY stays low
+       until then and until any abandoned handshake has finished.
+
+Each reset acts on its own domain only. The outcome of accesses at reset edges is given in :doc:`interface`,
+Where requests meet. With ``test_mode`` at 1 the reset pins drive the resets directly, bypassing the
+synchronizers, so that the scan patterns control them.
+
+Test
+====
+
+Scan
+----
+
+The scan ports are in the RTL, and the flow replaces every flip-flop by its scan twin and stitches the chains
+by placement. Chains 0 to 6 shift on ``clk`` and chain 7 on ``pclk``. No chain mixes clocks, and no chain
+ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - In, out
+     - Clock
+     - Length (run 24)
+   * - 0 to 6
+     - ``scan_in[k]``, ``scan_out[k]``
+     - clk
+     - 1,043 each (1,044 in chain 6)
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - pclk
+     - 91
+
+In the shift mode both clocks run at 25 MHz (40 ns), ``scan_en`` and ``test_mode`` are 1, and every port has
+the 10 ns budgets above. ``make scan-sim`` shifts a pattern through every chain of the final netlist.
+The chip's test controller may wire the chains to its own ports or concatenate them, keeping the clk chains
+apart from the pclk chain.
+
+Memory test
+-----------
+
+The six SRAMs are reached through the ``bist_*`` ports while ``bist_en`` is high and the block is idle.
+With ``bist_en`` high, an access presented in cycle *c* reaches the selected SRAM at the edge that ends
+cycle *c* + 1, and read data appears on ``bist_dout`` in cycle *c* + 4. A change of ``bist_en`` reaches the
+SRAMs two cycles after it is presented, and no access may be presented in that cycle or the three after it.
+The register-level protocol, the SRAM selection and the word layouts are in :doc:`interface`, BIST timing.
+The ``bist_*`` ports are clk-domain ports with the 4.1 ns and 3.75 ns budgets of the functional mode.
+
+Left to the chip
+================
+
+- TopMetal2 over the block and its vias to the TopMetal1 straps, at a pitch of 200 um or finer.
+- Metal and active fill. The block's GDS contains the flow's filler cells and no density fill, and the
+  block was checked with the kit's DRC main rules only (``extra_rules = false``).
+- Antenna checks on the chip's nets that reach the block's pins. The block's own nets were repaired and
+  checked against the kit's antenna rules. The abstract gives no antenna values for the block's pins.
+- Balancing the chip's clock tree against the insertion delays above.
+- The chip's own IR drop, within what the block leaves.
 
 Hand-off views
 ==============
 
-``make views`` builds the views from the routed and repaired database (``eco/6_final.odb`` and
-``eco/6_final.gds``) into ``build/views/`` and then runs ``make views-check`` on them. Run 13's views were
-built this way, with parasitics extracted from the routed wires, and passed the check; so were run 18's
-(runs 16 and 18, as steps of ``make signoff``). The views now take the parasitics of the sign-off run
-instead, so the sign-off extraction of the same database must be in place first. The check ignores
-cell outputs that drive nothing, such as the clock tree's dummy loads, when it looks for drivers without
-parasitics. ``make views-selftest`` sees it fail on an abstract without a port, on a SPEF without a net and
-on a slow model whose clock-to-output at ``ro_data[0]`` is 10% late.
+``make views`` builds the views from the database that sign-off judged (``eco/6_final.odb`` and
+``eco/6_final.gds``) into ``build/views/`` and then runs ``make views-check`` on them. The views take the
+parasitics of the sign-off run, so the sign-off extraction of the same database must be in place first, as
+it is in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +298,7 @@ on a slow model whose clock-to-output at ``ro_data[0]`` is 10% late.
    * - timing, fast corner (1.32 V, -40 C, minimum RC)
      - ``tpp_fast.lib``
      - ``write_timing_model``
-   * - final netlist
+   * - final netlist, with scan
      - ``tpp.v``, ``tpp_pg.v``
      - ``write_verilog``
    * - parasitics
@@ -53,31 +312,26 @@ on a slow model whose clock-to-output at ``ro_data[0]`` is 10% late.
      - ``scripts/pin_order.tcl``
 
 ``scripts/views.tcl`` writes the abstract and the netlists in one OpenROAD session, and the parasitics and
-timing model of each corner in a session of its own, because a session with both corners gives the fast view
-the slow clock-to-output and hides hold misses at the chip level. Each written file except the pin order,
+timing model of each corner in a session of its own, because a session with several corners gives the fast
+view the slow clock-to-output and hides hold misses at the chip level. Each written file except the pin order,
 whose format has no comments, begins with a comment line that names the script and the database, or the
-sign-off SPEF that a parasitics view copies. ``tpp.v``
-leaves out the cells without signal pins (fill and decap), and ``tpp_pg.v`` keeps every cell with its supply
-connections for LVS.
+sign-off SPEF that a parasitics view copies. ``tpp.v`` leaves out the cells without signal pins (fill and
+decap), and ``tpp_pg.v`` keeps every cell with its supply connections for LVS.
 
-The parasitics of each corner are the sign-off run's own SPEF (``slow_1p08V_125C.spef``,
-``typ_1p20V_25C.spef`` and ``fast_1p32V_m40C.spef`` in ``VIEWS_SPEF_DIR``, by default
-``build/signoff/tpp/parasitics``), so that the chip times the block on the wires that sign-off judged.
-Sign-off extracts with the kit's nominal rules and its own via resistances, and scales the capacitance of
-the slow and fast corners by 1.12 and 0.88 through the file's ``C_UNIT``. The views copy each file whole
-behind the stamp line and write the timing model from it. A missing file stops ``make views`` before the
-old views are removed. ``VIEWS_PARASITICS=extract`` extracts with the flow's rules instead and scales the
-capacitance in the same way, and ``VIEWS_PARASITICS=placement`` serves a placed database. The SRAMs are
-timed by their -55 C view, which is the only fast view the kit has for them.
+The parasitics of each corner are the sign-off run's own SPEF, so the chip times the block on the wires that
+sign-off judged. Sign-off extracts with the kit's nominal rules and scales the capacitance of the slow and
+fast corners by 1.12 and 0.88 through the file's ``C_UNIT``. The SRAMs are timed by their -55 C view at the
+fast corner, which is the only fast view the kit has for them. Every SRAM has a Liberty view at all three
+corners, so no figure in the models rests on a typical-only model.
 
 The timing models are written with the clocks propagated and ``constraints/views.sdc`` read. That file holds
-the clocks, ``test_mode`` at 0 and the crossing exceptions of the functional mode, but no driving cell,
-because ``write_timing_model`` would add the driving cell's delay to every arc, those of ``clk`` and ``pclk``
-included. The writer sets port delays, loads and derates aside, so the models carry no derate and the chip
-applies its own. ``scan_en`` is left free, so the scan shift paths are in the models as well. ``test_mode`` and
-the inputs that no logic uses have no arc. Setup and hold arcs are scalars taken at an ideal input
-transition, and the clock pins carry the insertion delay as clock tree path arcs. The supply ports are
-``pg_pin`` groups.
+the clocks, ``test_mode`` at 0, the crossing exceptions of the functional mode and a 100 ps edge at every
+input, but no driving cell, because ``write_timing_model`` would add the driving cell's delay to every arc,
+those of ``clk`` and ``pclk`` included. The writer sets port delays, loads and derates aside, so the models
+carry no derate and the chip applies its own. ``scan_en`` is left free, so the scan shift paths are in the
+models as well. ``test_mode`` and the inputs that no logic uses have no arc. Setup and hold arcs are scalars,
+and the clock pins carry the insertion delay as clock tree path arcs. The supply ports are ``pg_pin``
+groups.
 
 The functional and shift constraints are handed over unchanged. ``boundary.sdc`` sources the sdc.tcl of the
 sign-off tool for ``at_mean_arrival``, so that file must be at hand where they are read.
@@ -117,39 +371,21 @@ The pin order has one row for each pin shape, so each supply net has a row for e
 
 The arcs check times the flat netlist in one OpenROAD session and the model, instantiated in a wrapper with
 the block's ports, in another, each with one corner only. Both read ``constraints/views.sdc`` with the clocks
-propagated, an ideal input transition, a load of 20 fF at every output and port delays of 1 ns at the
-sample ports. A figure passes within 2% of its flat path delay, or 10 ps for shorter paths. The transition is
-ideal because the models are written at an ideal transition and their arcs have no transition axis. A slower
-edge at ``clk`` or ``pclk`` delays the block's whole tree in the flat timing, and the model does not show it.
-Every check of ``make views-check`` runs even when an earlier one fails.
+propagated, the 100 ps input edge, a load of 20 fF at every output and port delays of 1 ns at the sample
+ports. A figure passes within 2% of its flat path delay, or 10 ps for shorter paths. Every check of
+``make views-check`` runs even when an earlier one fails. ``make views-selftest`` removes ``adc_row[5]`` from
+a copy of the abstract, the first net from a copy of the slow SPEF, and scales the clock-to-output tables of
+``ro_data[0]`` in a copy of the slow model by 1.1, and expects the check to fail on each.
 
-``make views-selftest`` removes ``adc_row[5]`` from a copy of the abstract, the first net from a copy of the
-slow SPEF, and scales the clock-to-output tables of ``ro_data[0]`` in a copy of the slow model by 1.1, and
-expects the check to fail on each.
+What was run
+============
 
-Power
-=====
+Run 24's database was signed off by the ``signoff`` command in the functional and shift modes at the slow,
+typical and fast corners (SIGNOFF PASS, 29 checks). On that database ``make check-floorplan``,
+``make clock-report-final``, ``make scan-sim`` and its self-test, and ``make views`` with ``views-check`` and
+its self-test passed. ``make four-state``, ``make power-sources`` and ``make clock-report`` passed in the
+same run.
 
-The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide at a pitch of 100.8 um, with VDD and
-VSS 50.4 um apart. The block uses no TopMetal2, which belongs to the chip. The static IR drop of 3% per
-rail is shared between the levels: the block's own grid is judged with its straps fed where an assumed chip
-TopMetal2 grid of 200 um pitch crosses them, and the chip grid must hold its own drop to those points within
-the rest of the chip's budget. The SRAM array supply (VDDARRAY) is tied to VDD inside the block.
-
-Clocks and resets
-=================
-
-``clk`` enters on the north edge on Metal2, about 40 um east of the east street between the readout and
-candidate pins, and ``pclk`` on the west edge; the pin order view gives both positions. The clocks are
-asynchronous. Port budgets count from the mean clock
-arrival at the block's registers, so the chip times the ports against the clock at its pins plus the
-block's insertion delay given by the timing views. ``rst_n`` and ``presetn`` are asynchronous inputs with a
-two-flop release inside the block.
-
-Test
-====
-
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``; chains 0 to 6 shift on ``clk`` and chain 7 on
-``pclk``. In the shift mode both clocks run at 25 MHz and ``scan_en`` and ``test_mode`` are 1. While
-``test_mode`` is 1 the reset pins drive the resets directly. The memory test controller reaches the six
-SRAMs through ``bist_*`` with the timing given in :doc:`interface`.
+Not run: the kit's extra DRC rules and density, the stricter antenna deck on the nets across the SRAM
+edges, dynamic IR drop and electromigration, and any timing of the models inside a chip. The models were
+held to flat timing of the block at eight ports and three corners only.

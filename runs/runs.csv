@@ -22,3 +22,6 @@ r20,2384624,2,clock tree trials on run 16's placement (best trial after the tree
 r21,5a4d39a,2,placement guide trials (global placement only),,,,,,,r21_placement_guide.rst
 r22,e1f42c8,2,trials to the clock tree of the closure changes (trial a10 after the tree's repair),0.00,0.00,0.05,,,,r22_integration_trials.rst
 r23,3f5185c,2,make signoff from scratch; SIGNOFF OPEN after --record (hold typ/fast on one BIST input; one clock-pin slew; scan-port net names),0.028,0.00,-0.068,0,0,1011713,r23_make_signoff.rst
+r24t,285bf5b,2,trial repair round on run 23's routed database at 3 threads (RSZ-0074 with the clock-pin buffer ahead of the global route; then one SRAM input at -0.002 ns hold),0.030,0.00,-0.002,0,0,,r24_make_signoff.rst
+r24,285bf5b,2,make signoff from scratch; first repair round with hold margins and clock-pin buffers; setup -0.037 at sign-off,-0.037,-0.06,0.055,0,0,1023084,r24_make_signoff.rst
+r24b,ed73585,2,second and third repair rounds on run 24's database (sizing); SIGNOFF PASS,0.070,0.00,0.056,0,0,1023095,r24_make_signoff.rst

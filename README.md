@@ -7,63 +7,74 @@ rows of up to four events are buffered in SRAM and read out after a level-1 acce
 in IHP SG13G2 with six SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for a
 133 MHz core clock.
 
-![tpp after routing and one repair round (run 23)](doc/images/tpp_layout.png)
+![tpp after routing, cells coloured by unit, SRAMs in grey (run 24)](doc/images/tpp_units.png)
 
-**Status: not signed off** (SIGNOFF OPEN). `make signoff` takes the full-size design from RTL to a routed
-database, repairs it once after routing (`make eco`) and streams the GDS; `signoff run` on that result in
-both modes passes every check but three, whose misses stand in signoff/pending with their figures and
-causes: hold at the typical and fast corners on one BIST input (-0.068 ns at worst), one clock pin's slew
-at the typical corner (301 ps against 150), and the structure check on the scan-in port buffers' net
-names (fixed in the flow since, not yet rerun). `tpp` is the only level, so the command's timing is the
-flat timing of the block.
+The four event-buffer SRAMs stand in a column in the north-west, with the event buffer's own logic (dark
+grey) in the channels between them and the BIST registers beside them. Filter lane 0 fills the south-west
+under the column and filter lane 1 the middle, the configuration tables the south centre, the hit lanes
+with their two position tables the centre and south-east, and the fit register file and the selector the
+north-east, below the candidate and readout pins on the north edge. The ADC rows enter on the south edge.
+Black marks buffers that the flow added at the top level.
 
-Run 23 ran `make signoff` from scratch on a clean clone of commit 3f5185c beside the working copy
-(runs/r23_make_signoff.rst). It carries this round's changes: the flow's wire estimates fitted per corner
-to the sign-off extraction (run 19), clk on the north edge with a tree buffer every 200 um (run 20), one
-clock gate per processing unit, an output stage with a skid register on the readout link, a registered
-configuration read word and port buffers on the scan ports (runs 22 and 23, design review DR-18 to
-DR-24), in the outline frozen at RTL freeze. Setup is met at every corner, electrical and antenna are
-clean, port skew is met, and the mean clk insertion fell from 3.0 to 2.09 ns. Its own `signoff` step
-ended SIGNOFF FAIL because signoff/pending still held run 18's rows (four of which nothing failed under
-any more) and runs/signoff.csv run 18's figures; with the pending rows rewritten, `signoff run --record`
-on the same database wrote run 23's figures to runs/signoff.csv and gave SIGNOFF OPEN. Of the project's
-own steps, the scan shift, four-state, clock report and power sources passed; the views failed on the
-scan-in net names as well, and the floorplan check of that commit on the utilization of the frozen
-outline (the check now holds the target at RTL freeze and passes on run 23's database).
-Figures come from the runs in runs/ at the commit named there.
+**Status: signed off** (SIGNOFF PASS for `tpp` in both modes, run 24). The routed database of run 24,
+after three post-route repair rounds, passes every check of `signoff run signoff/tpp.toml` (29 passed,
+none open), and signoff/pending is empty. `tpp` is the only level, so the command's timing is the flat
+timing of the block. Setup is met by +0.070 ns at the slow corner and hold by +0.056 ns at the fast
+corner.
 
-| Target | Limit | Measured | Run, commit |
+How it got there matters for a rebuild. Run 24 ran `make signoff` from scratch on a clean clone of commit
+285bf5b with the first repair round's later fixes pulled in before that round started; its sign-off left
+setup at -0.037 ns on two endpoints. Two more rounds (`make eco2`, gate sizing and pin swaps, and
+`make eco3`, one fanout buffer sized from the sign-off path in flow/eco_resize.txt) were then run by hand
+on that database, and the sign-off run and the database-dependent project checks were run again on the
+result (runs/r24_make_signoff.rst). `make signoff` now runs all three rounds, but no single `make signoff`
+from a clean checkout of the current commit has been run yet. The release run (`v1.0`) is that run, and it
+is not done.
+
+## Targets
+
+Figures come from run 24 (runs/r24_make_signoff.rst: `make signoff` from scratch at 285bf5b, then the repair
+rounds of 4425d3e and ed73585 on its database) unless another run is named.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 225 ps | 7.5 ns | setup +0.028 ns at the slow corner (u_bist/bist_on to the hit-lane-1 table gate), typical +1.344 ns, fast +1.998 ns | r23, 3f5185c |
-| recovery, removal | 0 | met in both modes at every corner | r23, 3f5185c |
-| hold, slow, typical and fast corners | 0 | slow +0.047 ns; typical -0.022 ns at one endpoint, fast -0.068 ns at two (bist_din[63] to u_bist/sram_din[63]) | r23, 3f5185c |
-| APB clock, scan shift | 25 ns, 40 ns | pclk paths met; shift mode setup met at every corner (+3.531 ns slow), hold as in the functional mode | r23, 3f5185c |
-| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met; ro_ready now reaches only the readout stage | r23, 3f5185c |
-| port skew, clock-pin slew | 0.5 ns, 150 ps | port skew 0.392 ns; clock slew 301 ps at one pin at the typical corner (u_bist/sram_din[39]) | r23, 3f5185c |
-| clk insertion delay | none in the limits | 1.846 to 2.323 ns at the registers, mean 2.09 ns (run 18: 2.80 to 3.27 ns), placement parasitics | r23, 3f5185c |
-| slew, capacitance | Liberty's | none over at any corner | r23, 3f5185c |
-| antenna | kit's rules | none over | r23, 3f5185c |
-| starting utilization | 56% | 56.18% of the frozen core at RTL freeze; 56.59% for run 23's netlist, which adds the readout stage and the configuration read word | r18, 64a19f3; r23, 3f5185c |
-| outline | about 2:1, die at most 2,081,000 um2 | core 2,008.80 x 1,001.70 um (2.005), die 2,029.28 x 1,025.48 um (2,080,986 um2), frozen | r23, 3f5185c |
-| static IR drop | 3% per rail | VDD 10.6 mV (0.88%), VSS 4.0 mV (0.34%), fed from the assumed chip grid at 200 um | r23, 3f5185c |
-| DRC, LVS | clean | DRC main rules clean (590 rules, extra rules not run); LVS clean | r23, 3f5185c |
-| power, workload at 133 MHz | none in the locked limits or the specification | 74.0 mW at the typical corner over the workload run | r23, 3f5185c |
-| row interval | at most 12 cycles | 12 | r23, 3f5185c |
-| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r23, 3f5185c |
-| cells | about 33,000 (estimate) | 48,554 after synthesis with FILTER_LANES = 2 (52,839 with 3 in r01) | r23, 3f5185c |
-| global-route overflow | none before detailed routing | 0; detailed routing 0 violations, also after the repair round | r23, 3f5185c |
+| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.070 ns (u_event_buffer/read_buffer[0] to fifo[8]); typical +1.360 ns, fast +2.006 ns | r24 |
+| hold, every corner | 0 | slow +0.312 ns, typical +0.127 ns, fast +0.056 ns (u_bist/sram_din[31] to EB3's A_BIST_DIN[31]) | r24 |
+| recovery, removal | 0 | recovery +2.002 ns, removal +0.330 ns at worst | r24 |
+| APB clock, scan shift | 25 ns, 40 ns | met; shift mode setup +2.464 ns at the slow corner | r24 |
+| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.562 ns at worst, output hold +0.203 ns) | r24 |
+| port skew | 0.5 ns | 0.382 ns at the slow corner (u_bist/bist_dout[43]) | r24 |
+| clock-pin slew, typical | 150 ps | 92.6 ps | r24 |
+| slew, capacitance, fanout | Liberty's, 8 | none over at any corner | r24 |
+| antenna | kit's rules | none over | r24 |
+| DRC, LVS | clean | DRC main rules clean (590 rules; extra rules not run); LVS clean, 196,264 instances | r24 |
+| static IR drop | 3% per rail | VDD 10.6 mV (0.886%), VSS 4.0 mV (0.337%), fed from an assumed chip grid at 200 um | r24 |
+| outline | about 2:1, die at most 2,081,000 um2 | die 2,029.28 x 1,025.48 um (2,080,986 um2), core 2,009.28 x 1,005.48 um | r24 |
+| starting utilization | 56% | 56.18% of the frozen core at RTL freeze; 56.59% for this netlist at floorplan, 72.07% after routing and repair | r18; r24 |
+| row interval | at most 12 cycles | 12 | r24 |
+| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r24 |
+| cells | about 33,000 (estimate) | 45,223 logic cells after synthesis with FILTER_LANES = 2 (48,554 with buffers; 52,839 with 3 lanes in r01), 58,570 placed | r24 |
+| power, workload at 133 MHz | none set | 74.58 mW at the typical corner | r24 |
+| clk insertion delay | none set | 1.70 to 2.53 ns at the slow corner, mean 2.07 ns; 0.77 to 1.21 ns at the fast | r24 |
+| global-route overflow | none | 0; detailed routing 0 violations | r24 |
 
 Coverage over all runs of the bench: 99.4% of lines and 98.0% of branches. Mutants: 27 of 30, 18 of 20 in
 control logic; the five survivors change no output for any legal input (runs/r13_post_route_repair.rst).
-In run 23 the bench, gate-level simulation, equivalence, the RTL comparison, crossings, the grid, routing,
-DRC, LVS, power, drop, electrical and antenna checks pass. Against run 18, setup went from -1.035 ns at
-326 endpoints to +0.028 ns, the flow's own database already came to sign-off at -1.536 ns and 36
-endpoints (run 18's flow: -2.872 ns and 3,194), and the repair round took 34 minutes at 12 threads.
-Open items and their causes are listed in signoff/pending and in runs/r23_make_signoff.rst. A placement
-guide in the order of the data flow converges but cost 1.13 ns after the tree, so the flow runs without it
-(runs 21 and 22). A second repair round on a repaired database still stops in the resizer (RSZ-0074, runs
-14 and 17). Not run: the kit's extra DRC rules, the three-lane build past placement, and the flow with the
-scan-port net-name fix.
+The cell count is 37% over the 33,000 estimate with two filter lanes, the smaller of the two settings;
+nothing was padded or cut (runs/r01_synthesis.rst).
+
+## Checks not run or not passed
+
+- The release run: one `make signoff` from a clean checkout of the release commit, with the three repair
+  rounds inside it. Run 24's second and third rounds were run by hand on its database.
+- The kit's extra DRC rules (`extra_rules = false`): their first part had not ended after 78 minutes in
+  run 11. Density was not checked, and the block carries no metal fill.
+- The stricter copy of the kit's antenna deck for nets across the SRAM edges.
+- The three-lane build past placement (only synthesis and the bench run with `FILTER_LANES=3`).
+- Dynamic IR drop and electromigration: the drop is static, from the workload's average power.
+- Chip-level timing with the hand-off models: the models are checked against flat timing of the block at
+  eight ports (`make views-check`), not in a chip.
+- The flow's `make lvs`, which fails as installed; sign-off's LVS stands.
 
 ## Using it
 
@@ -80,31 +91,33 @@ It runs the model's tests, `signoff run signoff/tpp.toml --only lock,design,benc
 three filter lanes, the flow through global placement with its checks, `signoff run --early` on the placed
 database, and the floorplan check's self-test. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (`make finish`), runs one post-route repair
-round on the routed database from the sign-off run's own extraction of it and builds its GDS (`make eco`,
-doc/floorplan.rst), then runs
-`signoff run signoff/tpp.toml` on that result and the project's own checks, and prints one line per step
-(scripts/signoff.sh). In run 16 the flow took 77 minutes at 12 threads, the repair 46 minutes at 6 (91 minutes
-at 4 in run 18, now 12 threads), the sign-off run 14 minutes at 8 jobs and the project's own checks 9
-minutes, about 3 hours 15 minutes in all from a clean checkout; run 23's detailed routing alone took over
-90 minutes; make signoff pins those thread counts,
-since the router's result follows them. The sign-off configuration leaves out the kit's extra DRC rules
-(`extra_rules = false`), as a release of over 10,000 cells does: run on one core, their first part had not
-ended after 78 minutes in run 11. The project's own checks are:
+`make signoff` rebuilds everything from a clean checkout: the flow to GDS (`make finish`), one repair round
+on the routed database from the sign-off run's own extraction of it (`make eco`, doc/floorplan.rst), then
+`signoff run signoff/tpp.toml` on that result and the project's own checks, with one line per step
+(scripts/signoff.sh). The flow and the repair round run at 12 threads and the sign-off run at 8 jobs; the
+thread counts are pinned because the router's result follows them. In run 24 the flow took 154 minutes (detailed routing 123), the first repair round 42, the second 15 and
+the third about 15, the sign-off run 11 to 15 minutes and the project's own checks about 15, close to four
+hours in all. The sign-off configuration
+leaves out the kit's extra DRC rules (`extra_rules = false`): run on one core, their first part had not
+ended after 78 minutes in run 11.
+
+The project's own checks are:
 
 | Target | Check |
 |---|---|
-| `check-floorplan` | utilization at floorplan against 56%, the 2:1 outline, macro orientation and keep-outs, pin sides, routing layers, the eight chains |
+| `check-floorplan` | utilization at RTL freeze against the frozen outline, the 2:1 outline, macro orientation and keep-outs, pin sides, the clk pin, routing layers, the eight chains |
 | `power-sources` | the committed feed points (signoff/tpp_power.toml) match the floorplan's TopMetal1 straps |
-| `clock-report` | insertion delay and skew at every clock sink, and each SRAM against its capture registers |
+| `clock-report` | insertion delay and skew at every clock sink after the tree, and each SRAM against its capture registers |
+| `clock-report-final` | the same on the final database at every corner, from the sign-off extraction |
 | `scan-sim` | scan shift through all eight chains of the final netlist at 40 ns (Icarus) |
 | `four-state` | four-state RTL simulation (Icarus) in which no output is unknown after reset |
-| `views` | hand-off views: GDS, LEF abstract, Liberty and SPEF per corner, netlists, SDC, pin order |
+| `views` | hand-off views (doc/integration.rst): GDS, LEF abstract, Liberty and SPEF per corner, netlists, SDC, pin order, then `views-check` |
 
 Each has a `-selftest` target (or, for the floorplan check, `check-floorplan-selftest`) that must see it
-fail on a broken input. Other targets: `make bench`, `make bench-lanes3`, `make synth`, `make floorplan`,
-`make place`, `make cts`, `make route`, `make finish`, `make eco`, `make groute` (trial global route). Add `FILTER_LANES=3` to build the three-lane
-variant under `build/flow3`. `build/` may be a link to a cache folder.
+fail on a broken input, except the two clock reports, which only report. Other targets: `make bench`,
+`make bench-lanes3`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
+`make eco`, `make groute` (trial global route). Add `FILTER_LANES=3` to build the three-lane variant under
+`build/flow3`. `build/` may be a link to a cache folder.
 
 ## Repository
 
@@ -113,7 +126,7 @@ variant under `build/flow3`. `build/` may be a link to a cache folder.
 | rtl/ | Verilog, one module per file; top `tpp` |
 | tb/, tests/cases/ | self-checking testbench and its vectors, generated by tests/cases/gen_cases.py from the model |
 | model/ | bit-exact reference model and its tests |
-| constraints/ | SDC by mode (`func`, `shift`) and the flow's SDC |
+| constraints/ | SDC by mode (`func`, `shift`), the flow's SDC and the views' SDC |
 | flow/ | ORFS configuration, the floorplan, pin, grid, scan and clock hooks, and the post-route repair |
 | scripts/ | project checks and report scripts |
 | signoff/ | sign-off configuration, locked limits and the list of open items |
