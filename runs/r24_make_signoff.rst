@@ -81,7 +81,9 @@ flow in all                 154 min
 
 The flow's stages repeat run 23 exactly up to global placement (the same database checksums in the flow's
 stage table up to ``3_2_place_iop``); from the scan stitching on, the checksums differ because the scan-in
-nets carry other names, and the flow's timing reports and step times match run 23's line for line.
+nets carry other names. The figures read at the tree (setup 0.00 ns, hold +0.05 ns), in the global-route
+repair (-0.593 ns at ``u_event_buffer/fifo[82]`` before it) and at the start of the repair round (-1.536 ns,
+36 setup and 17 hold endpoints, 201,723 instances) equal run 23's.
 
 Repair round
 ============

@@ -16,7 +16,8 @@ with their two position tables the centre and south-east, and the fit register f
 north-east, below the candidate and readout pins on the north edge. The ADC rows enter on the south edge.
 Black marks buffers that the flow added at the top level.
 
-**Status: signed off** (SIGNOFF PASS for `tpp` in both modes, run 24). The routed database of run 24,
+**Status: run 24's database is signed off (SIGNOFF PASS for `tpp` in both modes); the release run from a
+clean checkout is not done.** The routed database of run 24,
 after three post-route repair rounds, passes every check of `signoff run signoff/tpp.toml` (29 passed,
 none open), and signoff/pending is empty. `tpp` is the only level, so the command's timing is the flat
 timing of the block. Setup is met by +0.070 ns at the slow corner and hold by +0.056 ns at the fast
