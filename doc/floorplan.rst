@@ -261,5 +261,11 @@ port-skew and clock-slew misses of run 13 (signoff/pending). The builder still m
 that fall on the column into the street, so the tree above keeps 51 cells there, and one level-7 net feeds
 channel B's read-data registers from the street.
 
+The builder still counts a tree net's wire straight across an SRAM. In runs 23 and 24,
+``clknet_7_36_0_clk_regs`` has its driver north of EB0 and three loads south of it, and the router takes it
+round the west street (1.3 mm for 0.45 mm between the pins, 300 ps at its far loads at the typical corner);
+``clknet_5_14_0_clk_regs`` runs the same way. The repair round puts a buffer beside a register or SRAM clock
+pin on such a net, which brings the pin's slew under the limit, but the detour and its delay stay.
+
 After the tree the SDC is read again with ``::clock_tree_built`` set, so the port budgets count from the
 mean arrival at the registers, and setup and hold are repaired from there.
