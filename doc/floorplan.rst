@@ -178,7 +178,12 @@ repair round on the routed database:
    missed hold at the typical corner only because the round never saw it.
 2. ``flow/eco_trees.tcl`` sizes every buf_1 and buf_2 on the reset trees up to buf_4 (``ECO_TREES=reset``):
    the flow's fan-out repair builds those trees of the smallest buffers, and its timing repair leaves
-   recovery paths alone. Repeaters on slow clock nets (``ECO_TREES=1``) are kept out (run 17).
+   recovery paths alone. Repeaters on slow clock nets (``ECO_TREES=1``) are kept out (run 17). With them,
+   the nets whose pins the tree steps change are left out of the SPEF so as to keep their estimate, but
+   ``read_spef`` drops the estimate of every net at its corner, so those nets would be timed with no wire
+   (a probe on run 24's first round's database: 0.090 pF of wire extracted, 0.111 pF estimated, 0 after
+   the read). Sizing the reset trees changes no net's pins (0 nets in run 24), so the rounds that
+   ``make signoff`` runs are not affected.
 3. ``flow/eco.tcl`` routes every net globally so that the resizer can rebuffer along complete routes, and
    repairs slew and capacitance (20% margin), setup (0.02 ns margin) and hold. The repair may change a
    cell's footprint, and removes no buffers (``ECO_SKIP_BUFFER_REMOVAL=1``): a removal merges two nets, and
@@ -205,6 +210,14 @@ database stopped the resizer (RSZ-0074, runs 14 and 17), and sizing makes no net
 guides. ``make eco3`` sizes the cells listed in ``flow/eco_resize.txt``, which are chosen by reading
 sign-off's worst paths of the round before. In run 24 the second round took the first round's -0.037 ns
 to -0.021 ns, and the third, one buf_1 fanout buffer sized to buf_4, to +0.070 ns.
+
+The second round's own figure is not to be trusted on the paths it touches. The resizer estimates every net
+at a gate that it sizes or whose pins it swaps from Steiner trees again, and the routed wires of those nets
+stay as they were. In run 24 a pin swap on ``u_sequencer/_691_`` took the three nets at that gate from
+sign-off's extraction to the estimate, 6, 9 and 4 fF lighter, and the round read the table gate's enable at
++0.112 ns where the routed database kept -0.021 ns (runs/r24_eco2_estimate.tcl, runs/r25_release.rst).
+Only the sign-off run after the round decides; the round does not yet time its changes again on the
+extracted wires before it routes them.
 
 The flow's final report and GDS steps run on the result (``build/flow/results/ihp-sg13g2/tpp/eco``),
 which is what the sign-off run judges. Tool limits that shaped it: after ``extract_parasitics`` in a
