@@ -4,8 +4,9 @@ Integration notes
 
 ``tpp`` is delivered as a flat hard macro in IHP SG13G2 with its own power grid, six SRAMs and eight scan
 chains. This page gives what the chip needs to place, power, clock, time and test it. Ports and registers
-are in :doc:`interface`, the floorplan in :doc:`floorplan`. Figures come from run 24 (runs/r24_make_signoff.rst),
-whose database the hand-off views are built from. That database gives SIGNOFF PASS in both modes.
+are in :doc:`interface`, the floorplan in :doc:`floorplan`. Figures come from run 25, the release run of
+``v1.0`` (runs/r25_release.rst), whose database the hand-off views are built from. That database gives
+SIGNOFF PASS in both modes. Run 24 built the same netlist and layout and gave the same figures.
 
 Outline and pins
 ================
@@ -84,7 +85,7 @@ crosses them (``signoff/tpp_power.toml``, checked against the floorplan by ``mak
    :header-rows: 1
 
    * - Rail
-     - Block's own drop (run 24)
+     - Block's own drop (run 25)
      - Left to the chip
    * - VDD (1.2 V)
      - 10.6 mV (0.886%)
@@ -105,7 +106,7 @@ asynchronous to each other. Each has its own tree inside the block, built by the
 buf_4 to buf_16 buffers and no inverters. The chip's tree must deliver each clock to the block's pin and
 account for the block's insertion delay given here and in the timing models.
 
-Insertion delay from the pin to the register clock pins (run 24, sign-off extraction, functional mode,
+Insertion delay from the pin to the register clock pins (run 25, sign-off extraction, functional mode,
 late arrivals with the 5% derate, from ``make clock-report-final``):
 
 .. list-table::
@@ -233,7 +234,7 @@ ends on a synchronizer's first stage.
    * - Chain
      - In, out
      - Clock
-     - Length (run 24)
+     - Length (run 25)
    * - 0 to 6
      - ``scan_in[k]``, ``scan_out[k]``
      - clk
@@ -380,11 +381,12 @@ a copy of the abstract, the first net from a copy of the slow SPEF, and scales t
 What was run
 ============
 
-Run 24's database was signed off by the ``signoff`` command in the functional and shift modes at the slow,
-typical and fast corners (SIGNOFF PASS, 29 checks). On that database ``make check-floorplan``,
-``make clock-report-final``, ``make scan-sim`` and its self-test, and ``make views`` with ``views-check`` and
-its self-test passed. ``make four-state``, ``make power-sources`` and ``make clock-report`` passed in the
-same run.
+Run 25 (``make signoff`` from a clean checkout of ``v1.0``, built from scratch) signed its database off with
+the ``signoff`` command in the functional and shift modes at the slow, typical and fast corners (SIGNOFF
+PASS, 30 checks, the record check among them), and ``signoff run --release`` on the same database passed
+too. Inside the same ``make signoff``, ``make check-floorplan``, ``make power-sources``, ``make clock-report``,
+``make clock-report-final``, ``make scan-sim`` and its self-test, ``make four-state`` and its self-test, and
+``make views`` with ``views-check`` and its self-test passed on that database.
 
 Not run: the kit's extra DRC rules and density, the stricter antenna deck on the nets across the SRAM
 edges, dynamic IR drop and electromigration, and any timing of the models inside a chip. The models were

@@ -169,7 +169,8 @@ The worst paths left: setup at the slow corner ``u_event_buffer/read_buffer[0]``
 ``u_event_buffer/fifo[8]`` (+0.070 ns), hold at the fast corner ``u_bist/sram_din[31]`` to
 ``u_eb3/u_macro/A_BIST_DIN[31]`` (+0.056 ns), port skew ``u_bist/bist_dout[43]`` at 2.351 ns against a
 mean of 1.969 ns, clock-pin slew 92.6 ps at a register-file entry. DRC ran the kit's 590 main rules
-(extra rules off), LVS compared 196,264 instances. The second round's sign-off (same command, variant
+(extra rules off), LVS compared 196,262 instances (196,264 in the second round's sign-off, whose figure
+this record first gave here). The second round's sign-off (same command, variant
 eco2) had failed only on ``setup/func/slow_1p08V_125C: -0.021414 ns ... u_bist/bist_on$_DFF_PN0_/Q to
 u_hit_lane1/u_pos/u_gate/u_cell/GATE``: the round's estimate had put that path at +0.07 ns and the routed
 database kept it where it was (-0.0205 ns after the first round). Its path runs through ``fanout10421``,

@@ -25,3 +25,4 @@ r23,3f5185c,2,make signoff from scratch; SIGNOFF OPEN after --record (hold typ/f
 r24t,285bf5b,2,trial repair round on run 23's routed database at 3 threads (RSZ-0074 with the clock-pin buffer ahead of the global route; then one SRAM input at -0.002 ns hold),0.030,0.00,-0.002,0,0,,r24_make_signoff.rst
 r24,285bf5b,2,make signoff from scratch; first repair round with hold margins and clock-pin buffers; setup -0.037 at sign-off,-0.037,-0.06,0.055,0,0,1023084,r24_make_signoff.rst
 r24b,ed73585,2,second and third repair rounds on run 24's database (sizing); SIGNOFF PASS,0.070,0.00,0.056,0,0,1023095,r24_make_signoff.rst
+r25,8ed8302,2,release run v1.0: make signoff from scratch with the three repair rounds inside; SIGNOFF PASS (record check included) and signoff --release PASS; figures equal run 24's,0.070,0.00,0.056,0,0,1023095,r25_release.rst

@@ -7,7 +7,7 @@ rows of up to four events are buffered in SRAM and read out after a level-1 acce
 in IHP SG13G2 with six SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks, for a
 133 MHz core clock.
 
-![tpp after routing, cells coloured by unit, SRAMs in grey (run 24)](doc/images/tpp_units.png)
+![tpp after routing, cells coloured by unit, SRAMs in grey (run 24; run 25 gave the same netlist and layout)](doc/images/tpp_units.png)
 
 The four event-buffer SRAMs stand in a column in the north-west, with the event buffer's own logic (dark
 grey) in the channels between them and the BIST registers beside them. Filter lane 0 fills the south-west
@@ -16,48 +16,45 @@ with their two position tables the centre and south-east, and the fit register f
 north-east, below the candidate and readout pins on the north edge. The ADC rows enter on the south edge.
 Black marks buffers that the flow added at the top level.
 
-**Status: run 24's database is signed off (SIGNOFF PASS for `tpp` in both modes); the release run from a
-clean checkout is not done.** The routed database of run 24,
-after three post-route repair rounds, passes every check of `signoff run signoff/tpp.toml` (29 passed,
-none open), and signoff/pending is empty. `tpp` is the only level, so the command's timing is the flat
-timing of the block. Setup is met by +0.070 ns at the slow corner and hold by +0.056 ns at the fast
-corner.
+**Status: release 1.0 is signed off.** Run 25 (runs/r25_release.rst) ran `make signoff` once on a clean
+checkout of commit 8ed8302, tagged `v1.0`, built from scratch with nothing reused. It gave SIGNOFF PASS for
+`tpp` in both modes (30 checks passed, the record check and the die-area goal among them, none open) and
+every project check passed. signoff/pending is empty. `tpp` is the only level, so the command's timing is
+the flat timing of the block. Setup is met by +0.070 ns at the slow corner and hold by +0.056 ns at the fast
+corner. `signoff run --release` on the same database also gave SIGNOFF PASS.
 
-How it got there matters for a rebuild. Run 24 ran `make signoff` from scratch on a clean clone of commit
-285bf5b with the first repair round's later fixes pulled in before that round started; its sign-off left
-setup at -0.037 ns on two endpoints. Two more rounds (`make eco2`, gate sizing and pin swaps, and
-`make eco3`, one fanout buffer sized from the sign-off path in flow/eco_resize.txt) were then run by hand
-on that database, and the sign-off run and the database-dependent project checks were run again on the
-result (runs/r24_make_signoff.rst). `make signoff` now runs all three rounds, but no single `make signoff`
-from a clean checkout of the current commit has been run yet. The release run (`v1.0`) is that run, and it
-is not done.
+`make signoff` runs the flow and three post-route repair rounds: `make eco` from sign-off's own extraction,
+`make eco2` (gate sizing and pin swaps) and `make eco3` (the cells listed in flow/eco_resize.txt, sized from
+sign-off's worst paths). Run 25 repeated run 24 (runs/r24_make_signoff.rst) stage for stage: the same
+netlist after every round, the same figures, and the same GDS apart from its date fields. The commits after
+`v1.0` change records and documents only, and add the probe runs/r24_eco2_estimate.tcl.
 
 ## Targets
 
-Figures come from run 24 (runs/r24_make_signoff.rst: `make signoff` from scratch at 285bf5b, then the repair
-rounds of 4425d3e and ed73585 on its database) unless another run is named.
+Figures come from run 25, the release run (runs/r25_release.rst: `make signoff` from scratch at 8ed8302,
+tag `v1.0`) unless another run is named. Run 24 gave the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.070 ns (u_event_buffer/read_buffer[0] to fifo[8]); typical +1.360 ns, fast +2.006 ns | r24 |
-| hold, every corner | 0 | slow +0.312 ns, typical +0.127 ns, fast +0.056 ns (u_bist/sram_din[31] to EB3's A_BIST_DIN[31]) | r24 |
-| recovery, removal | 0 | recovery +2.002 ns, removal +0.330 ns at worst | r24 |
-| APB clock, scan shift | 25 ns, 40 ns | met; shift mode setup +2.464 ns at the slow corner | r24 |
-| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.562 ns at worst, output hold +0.203 ns) | r24 |
-| port skew | 0.5 ns | 0.382 ns at the slow corner (u_bist/bist_dout[43]) | r24 |
-| clock-pin slew, typical | 150 ps | 92.6 ps | r24 |
-| slew, capacitance, fanout | Liberty's, 8 | none over at any corner | r24 |
-| antenna | kit's rules | none over | r24 |
-| DRC, LVS | clean | DRC main rules clean (590 rules; extra rules not run); LVS clean, 196,264 instances | r24 |
-| static IR drop | 3% per rail | VDD 10.6 mV (0.886%), VSS 4.0 mV (0.337%), fed from an assumed chip grid at 200 um | r24 |
-| outline | about 2:1, die at most 2,081,000 um2 | die 2,029.28 x 1,025.48 um (2,080,986 um2), core 2,009.28 x 1,005.48 um | r24 |
-| starting utilization | 56% | 56.18% of the frozen core at RTL freeze; 56.59% for this netlist at floorplan, 72.07% after routing and repair | r18; r24 |
-| row interval | at most 12 cycles | 12 | r24 |
-| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r24 |
-| cells | about 33,000 (estimate) | 45,223 logic cells after synthesis with FILTER_LANES = 2 (48,554 with buffers; 52,839 with 3 lanes in r01), 58,570 placed | r24 |
-| power, workload at 133 MHz | none set | 74.58 mW at the typical corner | r24 |
-| clk insertion delay | none set | 1.70 to 2.53 ns at the slow corner, mean 2.07 ns; 0.77 to 1.21 ns at the fast | r24 |
-| global-route overflow | none | 0; detailed routing 0 violations | r24 |
+| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.070 ns (u_event_buffer/read_buffer[0] to fifo[8]); typical +1.360 ns, fast +2.006 ns | r25 |
+| hold, every corner | 0 | slow +0.312 ns, typical +0.127 ns, fast +0.056 ns (u_bist/sram_din[31] to EB3's A_BIST_DIN[31]) | r25 |
+| recovery, removal | 0 | recovery +2.002 ns, removal +0.330 ns at worst | r25 |
+| APB clock, scan shift | 25 ns, 40 ns | met; shift mode at the slow corner: setup +3.500 ns, recovery +2.464 ns | r25 |
+| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.562 ns at worst, output hold +0.203 ns) | r25 |
+| port skew | 0.5 ns | 0.382 ns at the slow corner (u_bist/bist_dout[43]) | r25 |
+| clock-pin slew, typical | 150 ps | 92.6 ps | r25 |
+| slew, capacitance, fanout | Liberty's, 8 | none over at any corner | r25 |
+| antenna | kit's rules | none over | r25 |
+| DRC, LVS | clean | DRC main rules clean (590 rules; extra rules not run); LVS clean, 196,262 instances | r25 |
+| static IR drop | 3% per rail | VDD 10.6 mV (0.886%), VSS 4.0 mV (0.337%), fed from an assumed chip grid at 200 um | r25 |
+| outline | about 2:1, die at most 2,081,000 um2 | die 2,029.28 x 1,025.48 um (2,080,986 um2), core 2,009.28 x 1,005.48 um | r25 |
+| starting utilization | 56% | 56.18% of the frozen core at RTL freeze; 56.59% for this netlist at floorplan, 72.07% after routing and repair | r18; r25 |
+| row interval | at most 12 cycles | 12 | r25 |
+| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r25 |
+| cells | about 33,000 (estimate) | 45,223 logic cells after synthesis with FILTER_LANES = 2 (48,554 with buffers; 52,839 with 3 lanes in r01), 58,570 placed | r25 |
+| power, workload at 133 MHz | none set | 74.58 mW at the typical corner | r25 |
+| clk insertion delay | none set | 1.70 to 2.53 ns at the slow corner, mean 2.07 ns; 0.77 to 1.21 ns at the fast | r25 |
+| global-route overflow | none | 0; detailed routing 0 violations | r25 |
 
 Coverage over all runs of the bench: 99.4% of lines and 98.0% of branches. Mutants: 27 of 30, 18 of 20 in
 control logic; the five survivors change no output for any legal input (runs/r13_post_route_repair.rst).
@@ -66,8 +63,6 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 
 ## Checks not run or not passed
 
-- The release run: one `make signoff` from a clean checkout of the release commit, with the three repair
-  rounds inside it. Run 24's second and third rounds were run by hand on its database.
 - The kit's extra DRC rules (`extra_rules = false`): their first part had not ended after 78 minutes in
   run 11. Density was not checked, and the block carries no metal fill.
 - The stricter copy of the kit's antenna deck for nets across the SRAM edges.
@@ -76,6 +71,24 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 - Chip-level timing with the hand-off models: the models are checked against flat timing of the block at
   eight ports (`make views-check`), not in a chip.
 - The flow's `make lvs`, which fails as installed; sign-off's LVS stands.
+
+## Known weaknesses
+
+- Some clock-tree nets run round the event-buffer column: the tree builder counts wire straight across the
+  SRAMs, and the router goes round them. The repair round only puts a buffer beside each clock pin slower
+  than 120 ps at the typical corner (one in run 25).
+- flow/eco_resize.txt names one instance (`fanout10421`) that the first round's slew repair made. It holds
+  only for a database that repeats runs 24 and 25 (the same commit and thread counts); `make eco3` stops
+  with an error where the instance is missing, and its list must then be read again from sign-off's worst
+  paths.
+- The second round's own slack on the paths it touches rests partly on the resizer's Steiner estimate: in
+  run 24 it read +0.112 ns at a gate enable that the routed wires kept at -0.021 ns
+  (runs/r25_release.rst). Only the sign-off run after a round decides.
+- With `ECO_TREES=1`, which `make signoff` does not use, the nets that the tree steps change would be timed
+  with no wire in the round (doc/floorplan.rst, Post-route repair).
+- The Liberty models hold for a 100 ps input edge only; their arcs have no transition axis.
+- The margins are thin: setup +0.070 ns at the slow corner and hold +0.056 ns at the fast corner, at an
+  SRAM's BIST data input.
 
 ## Using it
 
@@ -92,15 +105,15 @@ It runs the model's tests, `signoff run signoff/tpp.toml --only lock,design,benc
 three filter lanes, the flow through global placement with its checks, `signoff run --early` on the placed
 database, and the floorplan check's self-test. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to GDS (`make finish`), one repair round
-on the routed database from the sign-off run's own extraction of it (`make eco`, doc/floorplan.rst), then
-`signoff run signoff/tpp.toml` on that result and the project's own checks, with one line per step
-(scripts/signoff.sh). The flow and the repair round run at 12 threads and the sign-off run at 8 jobs; the
-thread counts are pinned because the router's result follows them. In run 24 the flow took 154 minutes (detailed routing 123), the first repair round 42, the second 15 and
-the third about 15, the sign-off run 11 to 15 minutes and the project's own checks about 15, close to four
-hours in all. The sign-off configuration
-leaves out the kit's extra DRC rules (`extra_rules = false`): run on one core, their first part had not
-ended after 78 minutes in run 11.
+`make signoff` rebuilds everything from a clean checkout: the flow to GDS (`make finish`), three repair
+rounds on the routed database (`make eco` from the sign-off run's own extraction of it, then `make eco2`
+and `make eco3`, doc/floorplan.rst), then `signoff run signoff/tpp.toml` on the last round's database and
+the project's own checks, with one line per step (scripts/signoff.sh). The flow and the repair rounds run
+at 12 threads and the sign-off run at 8 jobs; the thread counts are pinned because the router's result
+follows them. In run 25 the flow took 153 minutes (detailed routing 127), the three rounds 44, 19 and 19,
+the sign-off run 14 and the project's own checks 11, 4 h 20 min in all. The sign-off
+configuration leaves out the kit's extra DRC rules (`extra_rules = false`): run on one core, their first
+part had not ended after 78 minutes in run 11.
 
 The project's own checks are:
 
@@ -117,7 +130,7 @@ The project's own checks are:
 Each has a `-selftest` target (or, for the floorplan check, `check-floorplan-selftest`) that must see it
 fail on a broken input, except the two clock reports, which only report. Other targets: `make bench`,
 `make bench-lanes3`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
-`make eco`, `make groute` (trial global route). Add `FILTER_LANES=3` to build the three-lane variant under
+`make eco`, `make eco2`, `make eco3`, `make groute` (trial global route). Add `FILTER_LANES=3` to build the three-lane variant under
 `build/flow3`. `build/` may be a link to a cache folder.
 
 ## Repository
