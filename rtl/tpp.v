@@ -175,6 +175,7 @@ module tpp #(
     ) u_adc_in (
         .clk          (clk),
         .rst_n        (rst_clk_n),
+        .scan_en      (scan_en),
         .adc_row      (adc_row),
         .adc_valid    (adc_valid),
         .seq_tag      (seq_tag),
@@ -595,6 +596,7 @@ module tpp #(
     tpp_config u_config (
         .clk              (clk),
         .rst_n            (rst_clk_n),
+        .scan_en    (scan_en),
         .req              (apb_req),
         .req_addr         (apb_addr),
         .req_wdata        (apb_wdata),
@@ -640,6 +642,7 @@ module tpp #(
     tpp_bist u_bist (
         .clk        (clk),
         .rst_n      (rst_clk_n),
+        .scan_en    (scan_en),
         .bist_en    (bist_en),
         .bist_sel   (bist_sel),
         .bist_addr  (bist_addr),

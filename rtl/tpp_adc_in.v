@@ -3,6 +3,7 @@ module tpp_adc_in #(
 ) (
     input  wire                clk,
     input  wire                rst_n,
+    input  wire                scan_en,
     input  wire [209:0]        adc_row,
     input  wire                adc_valid,
     input  wire [8:0]          seq_tag,
@@ -34,9 +35,34 @@ wire distribute = row_accept || busy;
 wire last_step = (step == LAST_STEP);
 
 // row register and spacing rule
+// The row register is clocked only by an accepted row, once in 12 cycles at most. Both gates are also
+// open during reset, so that a two-state simulation starting in reset clocks the reset values in.
+wire row_clk;
+wire tag_clk;
+
+tpp_clock_gate u_row_gate (
+    .clk     (clk),
+    .enable  (accept | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (row_clk)
+);
+
+tpp_clock_gate u_tag_gate (
+    .clk     (clk),
+    .enable  (row_accept | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (tag_clk)
+);
+
+always @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n)
+        row_data <= 210'd0;
+    else
+        row_data <= adc_row;
+end
+
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        row_data <= 210'd0;
         row_accept <= 1'b0;
         overrun <= 1'b0;
         spacing_ok <= 1'b1;
@@ -45,7 +71,6 @@ always @(posedge clk or negedge rst_n) begin
         row_accept <= accept;
         overrun <= adc_valid && !spacing_ok;
         if (accept) begin
-            row_data <= adc_row;
             spacing_ok <= 1'b0;
             spacing_count <= SPACING_LOAD;
         end else if (!spacing_ok) begin
@@ -58,18 +83,20 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // step through the row
+always @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n)
+        row_tag <= 9'd0;
+    else
+        row_tag <= seq_tag;
+end
+
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-        row_tag <= 9'd0;
         busy <= 1'b0;
         step <= 4'd0;
-    end else begin
-        if (row_accept)
-            row_tag <= seq_tag;
-        if (distribute) begin
-            busy <= !last_step;
-            step <= last_step ? 4'd0 : step + 4'd1;
-        end
+    end else if (distribute) begin
+        busy <= !last_step;
+        step <= last_step ? 4'd0 : step + 4'd1;
     end
 end
 

@@ -1,6 +1,7 @@
 module tpp_bist (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         bist_en,
     input  wire [2:0]   bist_sel,
@@ -28,12 +29,29 @@ module tpp_bist (
 );
 
     // pin registers
+    // The pins are taken only while BIST is entered or on, and the last exit cycle loads them once more,
+    // so the registers hold without clock edges in functional operation. Each gate here is also open during
+    // reset, so that a two-state simulation starting in reset clocks the reset values in.
     reg [2:0] select;
     reg       men;
+    wire      pin_clk;
+
+    tpp_clock_gate u_pin_gate (
+        .clk     (clk),
+        .enable  (bist_en | bist_on | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (pin_clk)
+    );
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             bist_on <= 1'b0;
+        else
+            bist_on <= bist_en;
+    end
+
+    always @(posedge pin_clk or negedge rst_n) begin
+        if (!rst_n) begin
             select <= 3'd0;
             men <= 1'b0;
             sram_wen <= 1'b0;
@@ -42,7 +60,6 @@ module tpp_bist (
             sram_din <= 64'd0;
             sram_bm <= 64'd0;
         end else begin
-            bist_on <= bist_en;
             select <= bist_sel;
             men <= bist_men;
             sram_wen <= bist_wen;
@@ -96,12 +113,20 @@ module tpp_bist (
             read_data = {48'd0, pos1_rdata};
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    wire dout_clk;
+
+    tpp_clock_gate u_dout_gate (
+        .clk     (clk),
+        .enable  (read2 | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (dout_clk)
+    );
+
+    always @(posedge dout_clk or negedge rst_n) begin
+        if (!rst_n)
             bist_dout <= 64'd0;
-        end else if (read2) begin
+        else
             bist_dout <= read_data;
-        end
     end
 
 endmodule

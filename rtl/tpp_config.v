@@ -1,6 +1,7 @@
 module tpp_config (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     input  wire         req,
     input  wire [11:2]  req_addr,
@@ -137,9 +138,25 @@ module tpp_config (
     integer    slot;
     integer    entry;
 
+    // The decode is used only in the cycle after bus_valid, so it is clocked only then.
+    wire select_clk;
+
+    tpp_clock_gate u_select_gate (
+        .clk     (clk),
+        .enable  (bus_valid | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (select_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             select_valid <= 1'b0;
+        else
+            select_valid <= bus_valid;
+    end
+
+    always @(posedge select_clk or negedge rst_n) begin
+        if (!rst_n) begin
             select_pos <= 1'b0;
             select_error <= 1'b0;
             select_config <= 6'd0;
@@ -147,7 +164,6 @@ module tpp_config (
             select_nl <= 32'd0;
             select_chan <= 21'd0;
         end else begin
-            select_valid <= bus_valid;
             select_pos <= is_pos;
             select_error <= ~mapped | (bus_write & is_status);
             for (slot = 0; slot < 6; slot = slot + 1)
@@ -197,13 +213,27 @@ module tpp_config (
     reg        read_error;
     reg [31:0] read_word;
 
+    wire read_clk;
+
+    tpp_clock_gate u_read_gate (
+        .clk     (clk),
+        .enable  (select_valid | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (read_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             read_valid <= 1'b0;
+        else
+            read_valid <= select_valid & ~select_pos;
+    end
+
+    always @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
             read_error <= 1'b0;
             read_word <= 32'd0;
         end else begin
-            read_valid <= select_valid & ~select_pos;
             read_error <= select_error;
             read_word <= (select_error | bus_write) ? 32'd0 : read_value;
         end
@@ -254,75 +284,166 @@ module tpp_config (
     end
 
     // configuration registers
-    integer k;
+    // Each register and table entry has its own clock gate, opened by its write, so the flops hold
+    // without a load multiplexer and see no clock edge between writes. Every gate in this block is also
+    // open while reset is asserted, because a two-state simulation that starts in reset sees no reset
+    // edge, and the flops behind a closed gate would keep their start values.
+    wire [4:0]  word_write;
+    wire [31:0] nl_write;
+    wire [20:0] chan_write;
+    wire [4:0]  word_clk;
+    wire [31:0] nl_clk;
+    wire [20:0] chan_clk;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    assign word_write = ({5{reg_write}} & select_config[5:1]) | {5{~rst_n}};
+    assign nl_write = ({32{reg_write}} & select_nl) | {32{~rst_n}};
+    assign chan_write = ({21{reg_write}} & select_chan) | {21{~rst_n}};
+
+    genvar gate;
+    generate
+        for (gate = 0; gate < 5; gate = gate + 1) begin : g_word_gate
+            tpp_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (word_write[gate]),
+                .scan_en (scan_en),
+                .gclk    (word_clk[gate])
+            );
+        end
+
+        for (gate = 0; gate < 32; gate = gate + 1) begin : g_nl
+            tpp_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (nl_write[gate]),
+                .scan_en (scan_en),
+                .gclk    (nl_clk[gate])
+            );
+
+            always @(posedge nl_clk[gate] or negedge rst_n) begin
+                if (!rst_n)
+                    cfg_nl[7*gate +: 7] <= 7'd0;
+                else
+                    cfg_nl[7*gate +: 7] <= bus_wdata[6:0];
+            end
+        end
+
+        for (gate = 0; gate < 21; gate = gate + 1) begin : g_chan
+            tpp_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (chan_write[gate]),
+                .scan_en (scan_en),
+                .gclk    (chan_clk[gate])
+            );
+
+            always @(posedge chan_clk[gate] or negedge rst_n) begin
+                if (!rst_n) begin
+                    cfg_ped[12*gate +: 12] <= 12'd0;
+                    cfg_gain[9*gate +: 9] <= 9'd256;
+                end else begin
+                    cfg_ped[12*gate +: 12] <= bus_wdata[11:0];
+                    cfg_gain[9*gate +: 9] <= bus_wdata[24:16];
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge word_clk[0] or negedge rst_n) begin
+        if (!rst_n)
             cfg_nbins_m1 <= 6'd63;
+        else
+            cfg_nbins_m1 <= bus_wdata[5:0];
+    end
+
+    always @(posedge word_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_threshold <= 14'd0;
             cfg_min_hits <= 6'd1;
+        end else begin
+            cfg_threshold <= bus_wdata[13:0];
+            cfg_min_hits <= bus_wdata[21:16];
+        end
+    end
+
+    always @(posedge word_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_fit_start <= 6'd0;
             cfg_fit_len_m1 <= 5'd31;
+        end else begin
+            cfg_fit_start <= bus_wdata[5:0];
+            cfg_fit_len_m1 <= bus_wdata[12:8];
+        end
+    end
+
+    always @(posedge word_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_q0_first <= 6'd0;
             cfg_q0_last <= 6'd31;
             cfg_q1_first <= 6'd32;
             cfg_q1_last <= 6'd63;
+        end else begin
+            cfg_q0_first <= bus_wdata[5:0];
+            cfg_q0_last <= bus_wdata[13:8];
+            cfg_q1_first <= bus_wdata[21:16];
+            cfg_q1_last <= bus_wdata[29:24];
+        end
+    end
+
+    always @(posedge word_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_alpha <= 8'd0;
             cfg_lambda_long <= 8'd0;
             cfg_lambda_short <= 8'd0;
             cfg_xtalk <= 5'd0;
-            cfg_nl <= 224'd0;
-            cfg_ped <= 252'd0;
-            for (k = 0; k < 21; k = k + 1)
-                cfg_gain[9*k +: 9] <= 9'd256;
-        end else if (reg_write) begin
-            if (select_config[1]) begin
-                cfg_nbins_m1 <= bus_wdata[5:0];
-            end
-            if (select_config[2]) begin
-                cfg_threshold <= bus_wdata[13:0];
-                cfg_min_hits <= bus_wdata[21:16];
-            end
-            if (select_config[3]) begin
-                cfg_fit_start <= bus_wdata[5:0];
-                cfg_fit_len_m1 <= bus_wdata[12:8];
-            end
-            if (select_config[4]) begin
-                cfg_q0_first <= bus_wdata[5:0];
-                cfg_q0_last <= bus_wdata[13:8];
-                cfg_q1_first <= bus_wdata[21:16];
-                cfg_q1_last <= bus_wdata[29:24];
-            end
-            if (select_config[5]) begin
-                cfg_alpha <= bus_wdata[7:0];
-                cfg_lambda_long <= bus_wdata[15:8];
-                cfg_lambda_short <= bus_wdata[23:16];
-                cfg_xtalk <= bus_wdata[28:24];
-            end
-            for (k = 0; k < 32; k = k + 1) begin
-                if (select_nl[k])
-                    cfg_nl[7*k +: 7] <= bus_wdata[6:0];
-            end
-            for (k = 0; k < 21; k = k + 1) begin
-                if (select_chan[k]) begin
-                    cfg_ped[12*k +: 12] <= bus_wdata[11:0];
-                    cfg_gain[9*k +: 9] <= bus_wdata[24:16];
-                end
-            end
+        end else begin
+            cfg_alpha <= bus_wdata[7:0];
+            cfg_lambda_long <= bus_wdata[15:8];
+            cfg_lambda_short <= bus_wdata[23:16];
+            cfg_xtalk <= bus_wdata[28:24];
         end
     end
 
     // counters
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    wire [2:0] count_clk;
+
+    tpp_clock_gate u_overrun_gate (
+        .clk     (clk),
+        .enable  (overrun | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (count_clk[0])
+    );
+
+    tpp_clock_gate u_pretrig_gate (
+        .clk     (clk),
+        .enable  (pretrig_ignored | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (count_clk[1])
+    );
+
+    tpp_clock_gate u_decision_gate (
+        .clk     (clk),
+        .enable  ((decision_ignored != 2'd0) | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (count_clk[2])
+    );
+
+    always @(posedge count_clk[0] or negedge rst_n) begin
+        if (!rst_n)
             overruns <= 16'd0;
+        else
+            overruns <= overruns + 16'd1;
+    end
+
+    always @(posedge count_clk[1] or negedge rst_n) begin
+        if (!rst_n)
             pretrig_ignored_count <= 16'd0;
+        else
+            pretrig_ignored_count <= pretrig_ignored_count + 16'd1;
+    end
+
+    always @(posedge count_clk[2] or negedge rst_n) begin
+        if (!rst_n)
             decision_ignored_count <= 16'd0;
-        end else begin
-            overruns <= overruns + {15'd0, overrun};
-            pretrig_ignored_count <= pretrig_ignored_count + {15'd0, pretrig_ignored};
+        else
             decision_ignored_count <= decision_ignored_count + {14'd0, decision_ignored};
-        end
     end
 
 endmodule

@@ -205,7 +205,6 @@ module tpp_event_buffer (
     reg [259:0] fifo;
     reg [1:0]   fifo_write;
     reg [1:0]   fifo_read;
-    integer     slot;
 
     wire [64:0] fifo_in = {flight2_last, rdata[64*read_buffer +: 64]};
     wire [64:0] fifo_head = fifo[65*fifo_read +: 65];
@@ -214,17 +213,34 @@ module tpp_event_buffer (
     wire        pop = fifo_nonempty & stage_ready;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            fifo <= 260'd0;
+        if (!rst_n)
             fifo_write <= 2'd0;
-        end else if (flight2_valid) begin
-            for (slot = 0; slot < 4; slot = slot + 1) begin
-                if (fifo_write == slot)
-                    fifo[65*slot +: 65] <= fifo_in;
-            end
+        else if (flight2_valid)
             fifo_write <= fifo_write + 2'd1;
-        end
     end
+
+    // one clock gate for each slot, opened by its write and during reset
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : g_slot
+            localparam [1:0] SLOT = entry;
+            wire slot_clk;
+
+            tpp_clock_gate u_gate (
+                .clk     (clk),
+                .enable  ((flight2_valid & (fifo_write == SLOT)) | ~rst_n),
+                .scan_en (scan_en),
+                .gclk    (slot_clk)
+            );
+
+            always @(posedge slot_clk or negedge rst_n) begin
+                if (!rst_n)
+                    fifo[65*entry +: 65] <= 65'd0;
+                else
+                    fifo[65*entry +: 65] <= fifo_in;
+            end
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -241,6 +257,7 @@ module tpp_event_buffer (
     tpp_ro_stage u_ro_stage (
         .clk        (clk),
         .rst_n      (rst_n),
+        .scan_en    (scan_en),
         .word_valid (fifo_nonempty),
         .word_last  (fifo_head[64]),
         .word_data  (fifo_head[63:0]),

@@ -1,6 +1,7 @@
 module tpp_ro_stage (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        word_valid,
     input  wire        word_last,
@@ -24,11 +25,21 @@ module tpp_ro_stage (
 
     // The skid register loads every word taken from the fifo, whether or not the output register also takes
     // it, so that ro_ready does not reach its 65 enables.
-    always @(posedge clk or negedge rst_n) begin
+    // clocked only by a take, and during reset for a two-state simulation
+    wire skid_clk;
+
+    tpp_clock_gate u_skid_gate (
+        .clk     (clk),
+        .enable  (take | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (skid_clk)
+    );
+
+    always @(posedge skid_clk or negedge rst_n) begin
         if (!rst_n) begin
             skid_last <= 1'b0;
             skid_data <= 64'd0;
-        end else if (take) begin
+        end else begin
             skid_last <= word_last;
             skid_data <= word_data;
         end

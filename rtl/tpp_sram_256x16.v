@@ -80,12 +80,21 @@ module tpp_sram_256x16 (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // clocked only after a read, and during reset for a two-state simulation
+    wire capture_clk;
+
+    tpp_clock_gate u_capture_gate (
+        .clk     (clk),
+        .enable  (read_q | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (capture_clk)
+    );
+
+    always @(posedge capture_clk or negedge rst_n) begin
+        if (!rst_n)
             rdata <= {16{1'b0}};
-        end else if (read_q) begin
+        else
             rdata <= macro_dout;
-        end
     end
 
 endmodule
