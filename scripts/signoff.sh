@@ -38,6 +38,14 @@ for round in eco eco2 eco3; do
   [ -f build/flow/results/ihp-sg13g2/tpp/$round/6_final.gds ] && variant=$round
 done
 echo "sign-off run on the $variant database"
+
+# The views come first, because the sign-off run holds the abstract and the pin order to the committed ones.
+# Their timing models need the sign-off extraction, taken here by a run of the parasitics check alone.
+step views-parasitics signoff run signoff/tpp.toml --only parasitics -D variant=$variant -j "$jobs" \
+  --out build/signoff/views-input
+step views make --no-print-directory views VIEWS_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb \
+  VIEWS_GDS=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.gds VIEWS_SPEF_DIR=build/signoff/views-input/parasitics
+step views-selftest make --no-print-directory views-selftest VIEWS_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step signoff signoff run signoff/tpp.toml -D variant=$variant -j "$jobs" --out build/signoff/tpp
 step floorplan-targets make --no-print-directory check-floorplan TPP_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step power-sources make --no-print-directory power-sources
@@ -48,8 +56,6 @@ step scan-shift make --no-print-directory scan-sim SCAN_ODB=build/flow/results/i
 step scan-shift-selftest make --no-print-directory scan-sim-selftest SCAN_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step four-state make --no-print-directory four-state
 step four-state-selftest make --no-print-directory four-state-selftest
-step views make --no-print-directory views VIEWS_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb VIEWS_GDS=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.gds
-step views-selftest make --no-print-directory views-selftest VIEWS_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
