@@ -52,12 +52,15 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 # clock tree
 # Leaf clusters of eight flops at most (the library's fan-out limit) and a buffer every 200 um on the trunk
 # from the north-edge pin. At 100 um every trunk and H-tree segment took a buf_16 of about 0.12 ns for a wire
-# that adds a few picoseconds; at 250 um the pclk root drove 16 cluster buffers. The builder balances gated
-# and free branches and keeps its buffers off the SRAMs by itself (-balance_levels and -obstruction_aware
-# are obsolete flags).
+# that adds a few picoseconds; at 250 um the pclk root drove 16 cluster buffers. The leaf buffers are buf_4
+# and the tree buffers buf_4 or buf_8, since with buf_16 in the list the builder took buf_16 for nearly every
+# cell. Latency balancing and dummy loads are off: with 108 gates the balancer put 126 buf_16 delay buffers
+# ahead of the gates, on the free-running part of the tree, and the dummy loads only add clock load. The
+# gated branches then arrive a gate and a short branch later than the free registers, and the repair after
+# the tree takes the hold paths into them.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+  -distance_between_buffers 200 -repair_clock_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
