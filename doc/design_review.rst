@@ -7,7 +7,10 @@ without Metal5 straps over the logic, and the column fence during global placeme
 their findings are DR-12 to DR-15. Three changes made after run 18 (one clock gate for each processing unit, a
 two-word output stage on the readout link, and the clk pin on the north edge with a tree buffer every 200 um)
 were worked through the same kind of cases, and DR-18 to DR-23 record them. DR-24 records an RTL change that the
-placement repair called for. Each finding below was worked as a concrete failing case, the plan was changed, and
+placement repair called for. The clock gates added for release 1.1 on registers that only hold, and the clock
+tree built with them, were worked through the same cases again (each reset alone, APB writes across the
+crossing, BIST entry and exit, scan shift with the gates closed, the first cycle after each reset), and DR-25
+to DR-31 record them. Each finding below was worked as a concrete failing case, the plan was changed, and
 the test or run named in the last column covers it. Where a case holds, the fix column says that none is needed.
 A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded in ``runs/``.
 
@@ -229,3 +232,71 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - The read word is registered once before the answer, so the answer leaves one clk cycle later. An APB
        read still completes in six to nine pclk cycles, and a write is done before its answer as before.
      - bench runs ``apb`` and ``resets``; the configuration read paths after the tree (run 22, trial a10)
+   * - DR-25
+     - Power-on reset with closed gates. A register behind a new gate sees no clock edge while its enable is
+       low. In silicon its asynchronous reset clears it anyway, but a two-state simulation that starts with
+       ``rst_n`` low sees no falling edge, so those registers keep their start values. The first bench trial
+       of the gated RTL read the bin count as ``0x00`` instead of ``0x3f`` (run ``apb``) and lost every
+       candidate.
+     - high
+     - Every new gate is also open while the clk-domain reset is asserted, so each register behind it is
+       clocked into its reset value.
+     - every bench run (``apb`` reads each reset value before any write); four-state simulation
+   * - DR-26
+     - Release of the clk-domain reset. The gates are open in the cycle before the release, so every
+       register behind them gets a clock edge at the release edge, with its data input at the bus word
+       (zero), not its reset value. The bin count would load zero if ``rst_n`` at its flop rose before that
+       edge.
+     - high
+     - None in the RTL. The synchronized reset rises a clock-to-output delay after the edge, and the
+       removal check at every register behind a gate must hold, so the register is still in reset at that
+       edge and keeps its reset value. From the next cycle the gates follow their enables.
+     - removal check in every corner at sign-off (the run of release 1.1); bench runs ``apb`` and ``resets``
+   * - DR-27
+     - Reset of the pclk domain alone in an APB access. ``presetn`` can fall after the clk side has taken
+       the request. The decode and read-word registers are now clocked only in the cycle after the request
+       is taken and after the decode, so they hold a stale decode between accesses.
+     - medium
+     - None needed. Both are used only in the cycle after their gate was open, and the answer of an
+       abandoned request is dropped as before. The request, address and data registers keep their load
+       enable, so the crossing is qualified in the same way.
+     - bench runs ``apb`` (``presetn`` pulses in the access phase) and ``resets``; sign-off crossings check
+   * - DR-28
+     - APB writes across the crossing. Each configuration register and table entry is clocked only by its
+       own write. A gate enable formed from the pclk-side request would put the crossing on a clock-gate
+       enable.
+     - medium
+     - Every write enable is formed in clk from the decode registers, ``select_valid`` and the held write
+       direction, none from the pclk side. The write data comes from the bus data register, loaded one cycle
+       earlier.
+     - bench run ``apb`` (every register and table entry written and read back); sign-off crossings check
+   * - DR-29
+     - BIST entry and exit. The BIST pin registers now hold while BIST is off. On entry they must take the
+       pins at the same edge as ``bist_on``, and on exit the macros must not see a stale enable or strobe.
+     - medium
+     - The pin registers are clocked while ``bist_en`` or ``bist_on`` is high, so they load at the entry edge
+       and once more at the exit edge, exactly as before at those edges. After the exit the held values
+       reach only the macros' BIST inputs, which the macros ignore with ``A_BIST_EN`` low, and every BIST
+       macro enable is ANDed with ``bist_on``. The read-word register is clocked only by the read return.
+     - bench run ``bist`` (entry, reads and writes of all six macros, exit, then the workload)
+   * - DR-30
+     - Scan shift with the gates closed. In shift the functional enables can be low, which would stop the
+       registers behind a gate from shifting.
+     - medium
+     - None needed. Every new gate is the same wrapper with ``scan_en`` on its test enable, so it is open for
+       the whole shift, and every register behind it stays on its chain.
+     - scan shift simulation of the final netlist through all eight chains (``make scan-sim``) and its
+       self-test; sign-off structure check (every flop on a chain)
+   * - DR-31
+     - Clock tree with 108 gates. The tree builder gave each gated net its own short tree, took buf_16 for
+       nearly every cell, and balanced the gated branches against the free registers with 126 buf_16 delay
+       buffers ahead of the gates, where they toggle on every edge. The gate enables of the channel tables
+       come from the decode registers in the configuration block, near the APB front end, while the gates
+       stand with their entries beside the filter lanes.
+     - medium
+     - The tree takes buf_4 at the sinks and buf_4 or buf_8 above them, with no latency balancing and no
+       dummy loads (``flow/config.mk``, clock tree). A gated register is then clocked a gate and a short
+       branch after the free registers, and the repair after the tree and the repair rounds take the hold
+       paths into it. The gate enables are timed by the clock-gating setup and hold of each gate, against
+       the gate's own clock arrival.
+     - clock-gating, setup and hold checks after the tree (run 26) and at sign-off; ``make clock-report``

@@ -1,3 +1,46 @@
+# clock nets over the fan-out limit
+# The builder leaves the root net of a few gated trees driving 16 branches (u_config/select_clk and the
+# readout skid word in run 26), over the library's fan-out limit of 8. The loads of such a net are split by
+# position into groups of at most eight, each behind a buf_8 at the group's centre.
+set clock_splits 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -real -index 1 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set start 0} {$start < [llength $loads]} {incr start $size} {
+    set group [lrange $loads $start [expr {$start + $size - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load iterm x y
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [sta::find_net [$net getName]] -load_pins $pins \
+      -location $location -buffer_name clksplit_$clock_splits -net_name clksplit_net_$clock_splits
+    [[lindex $group 0 0] getNet] setSigType CLOCK
+    incr clock_splits
+  }
+  puts [format "clock net %s: %d loads split over %d buffers" [$net getName] [llength $loads] $groups]
+}
+
 # port budgets count from the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 set ::tpp_scan_replaced 1
