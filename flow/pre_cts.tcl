@@ -28,3 +28,25 @@ foreach unit {cluster hit0 hit1 regfile selector} {
     [expr {$sum_y / $count / double([$block getDbUnitsPerMicron])}]]
 }
 detailed_placement
+
+# Gated nets of eight registers or fewer get no tree, so the gate drives its registers directly and they are
+# clocked a gate delay after the free registers. A tree of three buffers under each such gate put them
+# about 0.5 ns later, and every input they take from a pin needed that much hold delay (run 26).
+set small_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads <= 8} {
+    lappend small_nets [$net getName]
+  }
+}
+puts "clock gates driving eight registers or fewer, built without a tree: [llength $small_nets]"
+set_cts_config -skip_nets $small_nets

@@ -35,17 +35,36 @@ wire distribute = row_accept || busy;
 wire last_step = (step == LAST_STEP);
 
 // row register and spacing rule
-// The row register is clocked only by an accepted row, once in 12 cycles at most. Both gates are also
-// open during reset, so that a two-state simulation starting in reset clocks the reset values in.
-wire row_clk;
+// The row register is clocked only by an accepted row, once in 12 cycles at most. It has one gate for
+// each eight bits, so that each gate drives its registers directly and they are clocked close to the free
+// registers: the inputs are held from the mean clock arrival, and registers clocked later need hold
+// delay on every row bit, whose pins toggle in every cycle. The gates are also open during reset, so that
+// a two-state simulation starting in reset clocks the reset values in.
+wire row_enable = accept | ~rst_n;
 wire tag_clk;
 
-tpp_clock_gate u_row_gate (
-    .clk     (clk),
-    .enable  (accept | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (row_clk)
-);
+genvar slice;
+generate
+    for (slice = 0; slice < 27; slice = slice + 1) begin : g_row
+        localparam integer LOW = 8 * slice;
+        localparam integer WIDTH = (slice == 26) ? 2 : 8;
+        wire slice_clk;
+
+        tpp_clock_gate u_gate (
+            .clk     (clk),
+            .enable  (row_enable),
+            .scan_en (scan_en),
+            .gclk    (slice_clk)
+        );
+
+        always @(posedge slice_clk or negedge rst_n) begin
+            if (!rst_n)
+                row_data[LOW +: WIDTH] <= {WIDTH{1'b0}};
+            else
+                row_data[LOW +: WIDTH] <= adc_row[LOW +: WIDTH];
+        end
+    end
+endgenerate
 
 tpp_clock_gate u_tag_gate (
     .clk     (clk),
@@ -53,13 +72,6 @@ tpp_clock_gate u_tag_gate (
     .scan_en (scan_en),
     .gclk    (tag_clk)
 );
-
-always @(posedge row_clk or negedge rst_n) begin
-    if (!rst_n)
-        row_data <= 210'd0;
-    else
-        row_data <= adc_row;
-end
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

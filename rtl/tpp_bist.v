@@ -30,18 +30,43 @@ module tpp_bist (
 
     // pin registers
     // The pins are taken only while BIST is entered or on, and the last exit cycle loads them once more,
-    // so the registers hold without clock edges in functional operation. Each gate here is also open during
-    // reset, so that a two-state simulation starting in reset clocks the reset values in.
+    // so the registers hold without clock edges in functional operation. There is one gate for each eight
+    // registers, so that each gate drives its registers directly: the pins are held from the mean clock
+    // arrival, and registers clocked later need hold delay on pins that can toggle in every cycle. Each
+    // gate here is also open during reset, so that a two-state simulation starting in reset clocks the
+    // reset values in.
     reg [2:0] select;
     reg       men;
-    wire      pin_clk;
+    wire      pin_enable = bist_en | bist_on | ~rst_n;
+    wire [17:0] pin_clk;
 
-    tpp_clock_gate u_pin_gate (
-        .clk     (clk),
-        .enable  (bist_en | bist_on | ~rst_n),
-        .scan_en (scan_en),
-        .gclk    (pin_clk)
-    );
+    genvar slice;
+    generate
+        for (slice = 0; slice < 18; slice = slice + 1) begin : g_pin_gate
+            tpp_clock_gate u_gate (
+                .clk     (clk),
+                .enable  (pin_enable),
+                .scan_en (scan_en),
+                .gclk    (pin_clk[slice])
+            );
+        end
+
+        for (slice = 0; slice < 8; slice = slice + 1) begin : g_data
+            always @(posedge pin_clk[slice] or negedge rst_n) begin
+                if (!rst_n)
+                    sram_din[8*slice +: 8] <= 8'd0;
+                else
+                    sram_din[8*slice +: 8] <= bist_din[8*slice +: 8];
+            end
+
+            always @(posedge pin_clk[8 + slice] or negedge rst_n) begin
+                if (!rst_n)
+                    sram_bm[8*slice +: 8] <= 8'd0;
+                else
+                    sram_bm[8*slice +: 8] <= bist_bm[8*slice +: 8];
+            end
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -50,23 +75,24 @@ module tpp_bist (
             bist_on <= bist_en;
     end
 
-    always @(posedge pin_clk or negedge rst_n) begin
+    always @(posedge pin_clk[16] or negedge rst_n) begin
+        if (!rst_n)
+            sram_addr <= 8'd0;
+        else
+            sram_addr <= bist_addr;
+    end
+
+    always @(posedge pin_clk[17] or negedge rst_n) begin
         if (!rst_n) begin
             select <= 3'd0;
             men <= 1'b0;
             sram_wen <= 1'b0;
             sram_ren <= 1'b0;
-            sram_addr <= 8'd0;
-            sram_din <= 64'd0;
-            sram_bm <= 64'd0;
         end else begin
             select <= bist_sel;
             men <= bist_men;
             sram_wen <= bist_wen;
             sram_ren <= bist_ren;
-            sram_addr <= bist_addr;
-            sram_din <= bist_din;
-            sram_bm <= bist_bm;
         end
     end
 
