@@ -26,3 +26,5 @@ r24t,285bf5b,2,trial repair round on run 23's routed database at 3 threads (RSZ-
 r24,285bf5b,2,make signoff from scratch; first repair round with hold margins and clock-pin buffers; setup -0.037 at sign-off,-0.037,-0.06,0.055,0,0,1023084,r24_make_signoff.rst
 r24b,ed73585,2,second and third repair rounds on run 24's database (sizing); SIGNOFF PASS,0.070,0.00,0.056,0,0,1023095,r24_make_signoff.rst
 r25,8ed8302,2,release run v1.0: make signoff from scratch with the three repair rounds inside; SIGNOFF PASS (record check included) and signoff --release PASS; figures equal run 24's,0.070,0.00,0.056,0,0,1023095,r25_release.rst
+r26,e08d258,2,make finish from scratch with clock gates and the new tree; stopped at global route (GRT-0232 after the repair); estimate 34.5 mW at the tree,-0.06,,0.05,0,,,r26_clock_gates.rst
+r26h,159d87d,2,trial through global route with gates of eight and no tree under small gates; estimate 34.1 mW at the tree,0.006,,0.031,0,,,r26_clock_gates.rst
