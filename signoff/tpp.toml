@@ -21,6 +21,11 @@ gds = "$flow/results/ihp-sg13g2/tpp/$variant/6_final.gds"
 [decks]
 extra_rules = false
 
+# release 1.1: workload power at the typical corner, 25% under release 1.0's 74.58 mW (run 25)
+[[goal]]
+figure = "power_mw"
+max = 56.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -16,18 +16,30 @@ with their two position tables the centre and south-east, and the fit register f
 north-east, below the candidate and readout pins on the north edge. The ADC rows enter on the south edge.
 Black marks buffers that the flow added at the top level.
 
-**Status: release 1.0 is signed off.** Run 25 (runs/r25_release.rst) ran `make signoff` once on a clean
-checkout of commit 8ed8302, tagged `v1.0`, built from scratch with nothing reused. It gave SIGNOFF PASS for
-`tpp` in both modes (30 checks passed, the record check and the die-area goal among them, none open) and
-every project check passed. signoff/pending is empty. `tpp` is the only level, so the command's timing is
-the flat timing of the block. Setup is met by +0.070 ns at the slow corner and hold by +0.056 ns at the fast
-corner. `signoff run --release` on the same database also gave SIGNOFF PASS.
+**Status: release 1.0 is signed off; release 1.1 (workload power at most 56 mW) is in work and not signed
+off.** Run 25 (runs/r25_release.rst) ran `make signoff` once on a clean checkout of commit 8ed8302, built
+from scratch with nothing reused. It gave SIGNOFF PASS for `tpp` in both modes (30 checks passed, the record
+check and the die-area goal among them, none open) and every project check passed. `tpp` is the only level,
+so the command's timing is the flat timing of the block. Setup is met by +0.070 ns at the slow corner and hold
+by +0.056 ns at the fast corner. `signoff run --release` on the same database also gave SIGNOFF PASS.
+
+| Release | Commit | Run |
+|---|---|---|
+| 1.0 | 8ed8302 | r25 |
+
+Release 1.1 adds clock gates on the registers that only hold (configuration registers and tables, BIST pin
+registers, the ADC row, SRAM read captures, readout FIFO) and a clock tree with smaller cells and no latency
+balancing, with function, pins and outline unchanged. The bench is unchanged and passes. The workload
+estimate at the tree is 34.1 mW against 71.4 mW for release 1.0 by the same estimate
+(runs/r26_clock_gates.rst). No database of the current RTL has been routed or signed off yet, so the figures
+below are still release 1.0's. signoff/tpp.toml carries the 56 mW bound as a goal, which release 1.0's
+database does not meet.
 
 `make signoff` runs the flow and three post-route repair rounds: `make eco` from sign-off's own extraction,
 `make eco2` (gate sizing and pin swaps) and `make eco3` (the cells listed in flow/eco_resize.txt, sized from
-sign-off's worst paths). Run 25 repeated run 24 (runs/r24_make_signoff.rst) stage for stage: the same
-netlist after every round, the same figures, and the same GDS apart from its date fields. The commits after
-`v1.0` change records and documents only, and add the probe runs/r24_eco2_estimate.tcl.
+sign-off's worst paths), then builds the hand-off views and runs the sign-off. Run 25 repeated run 24
+(runs/r24_make_signoff.rst) stage for stage: the same netlist after every round, the same figures, and the
+same GDS apart from its date fields.
 
 ## Targets
 
@@ -52,7 +64,7 @@ tag `v1.0`) unless another run is named. Run 24 gave the same figures.
 | row interval | at most 12 cycles | 12 | r25 |
 | candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r25 |
 | cells | about 33,000 (estimate) | 45,223 logic cells after synthesis with FILTER_LANES = 2 (48,554 with buffers; 52,839 with 3 lanes in r01), 58,570 placed | r25 |
-| power, workload at 133 MHz | none set | 74.58 mW at the typical corner | r25 |
+| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 1.0: 74.58 mW at sign-off; current RTL: 34.1 mW estimated at the tree, not yet measured at sign-off | r25; r26 |
 | clk insertion delay | none set | 1.70 to 2.53 ns at the slow corner, mean 2.07 ns; 0.77 to 1.21 ns at the fast | r25 |
 | global-route overflow | none | 0; detailed routing 0 violations | r25 |
 
@@ -74,6 +86,12 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 
 ## Known weaknesses
 
+- Release 1.1 is not done. Its RTL and flow changes have been run only through global route (trial H of
+  runs/r26_clock_gates.rst); no database of them has been routed, repaired or signed off, and its power is an
+  estimate at the tree. The LEF abstract and pin order of release 1.0 are not committed yet, so no sign-off
+  holds the built views to them.
+- Without latency balancing, registers behind a clock gate with a tree of its own are clocked up to 1.4 ns
+  after the free registers (run 26's tree), and the repair puts hold delay on the paths into them.
 - Some clock-tree nets run round the event-buffer column: the tree builder counts wire straight across the
   SRAMs, and the router goes round them. The repair round only puts a buffer beside each clock pin slower
   than 120 ps at the typical corner (one in run 25).
