@@ -26,6 +26,15 @@ extra_rules = false
 figure = "power_mw"
 max = 56.0
 
+# the abstract and pin order of release 1.0, which the chip floorplan has frozen (views/README.rst)
+[[rebuilt]]
+committed = "views/tpp.lef"
+built = "build/views/tpp.lef"
+
+[[rebuilt]]
+committed = "views/tpp_pins.csv"
+built = "build/views/tpp_pins.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
