@@ -88,8 +88,7 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 
 - Release 1.1 is not done. Its RTL and flow changes have been run only through global route (trial H of
   runs/r26_clock_gates.rst); no database of them has been routed, repaired or signed off, and its power is an
-  estimate at the tree. The LEF abstract and pin order of release 1.0 are not committed yet, so no sign-off
-  holds the built views to them.
+  estimate at the tree.
 - Without latency balancing, registers behind a clock gate with a tree of its own are clocked up to 1.4 ns
   after the free registers (run 26's tree), and the repair puts hold delay on the paths into them.
 - Some clock-tree nets run round the event-buffer column: the tree builder counts wire straight across the
@@ -164,3 +163,4 @@ fail on a broken input, except the two clock reports, which only report. Other t
 | signoff/ | sign-off configuration, locked limits and the list of open items |
 | doc/ | specification, interface, floorplan, integration notes, design review |
 | runs/ | table of runs and a record of each run that decided something |
+| views/ | LEF abstract and pin order of release 1.0, which every sign-off holds the built views to |
