@@ -67,8 +67,9 @@ routing tracks. The east edge has no pins. ``tpp_pins.csv`` gives every pin's ed
      - under the column
      - 1.26
 
-The pin order is not frozen until the chip's floorplan freeze. A change is made in ``flow/pins.tcl`` and
-needs a new run of the flow.
+The pin order and the outline are frozen in the chip floorplan from release 1.0 on. ``views/tpp.lef`` and
+``views/tpp_pins.csv`` hold release 1.0's abstract and pin order, and every sign-off run fails if the views
+built from its database differ from them.
 
 Power
 =====
