@@ -41,8 +41,12 @@ Clock tree trials
 
 Trials from run 26's placement at 6b9ccf9 (3 threads), each through the tree and its repair.
 ``scripts/power_estimate.tcl`` gives the workload power at the tree: typical corner, placement wire
-estimate, sign-off's activity of the same database. On release 1.0's tree it gives 71.4 mW, 4% under
-sign-off's 74.58 mW on the routed database of run 25.
+estimate, sign-off's activity of the same database. On release 1.0's tree (8ed8302 rebuilt this session by
+``make finish`` at 12 threads) it gives 71.4 mW. ``signoff run --only power`` on that rebuild's routed
+database, before the repair rounds, gives 74.01 mW (run 25's final database: 74.58 mW). By kind the two
+agree within 0.5 mW for the tree (30.41 and 30.84 mW), the flops (28.44 and 28.54 mW) and the SRAMs; the
+difference is the buffers that the repair after global route adds (wire repeaters 1.58 and 2.80 mW, hold
+cells 0.53 and 1.11 mW).
 
 .. list-table::
    :header-rows: 1
@@ -131,8 +135,8 @@ release 1.0 (estimate, mW):
      - 71.44
      - 34.52
 
-The estimate counts logic on placement wires, and sign-off's figure for release 1.0 has 6.6 mW of other logic
-and buffers where this has 4.7, so the routed figure will be higher. The filter lanes' 1,273 registers
+On release 1.0 the routed figure came out 2.6 mW above the estimate, from the buffers added after the tree,
+so run 26's routed figure should lie near 37 mW; it has not been measured. The filter lanes' 1,273 registers
 (7.2 mW) and the hit lanes behind the processing gates (4.7 mW) are now the largest share.
 
 ``scripts/clock_report.tcl`` on run 26's tree, slow corner, placement parasitics:
