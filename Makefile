@@ -176,7 +176,7 @@ place-timing: place
 		$(OPENROAD) scripts/placed_timing.tcl | tee $(WORK_HOME)/place_timing/summary.txt
 	python3 scripts/slack_by_unit.py $(WORK_HOME)/place_timing/endpoints.txt | tee -a $(WORK_HOME)/place_timing/summary.txt
 
-.PHONY: clock-report clock-report-final power-sources signoff
+.PHONY: clock-report clock-report-final power-sources power-breakdown power-breakdown-selftest power-estimate signoff
 
 # insertion delay and skew at every sink, from the built tree
 clock-report: cts
@@ -201,6 +201,66 @@ power-sources: floorplan
 	mkdir -p $(WORK_HOME)/power
 	TPP_ODB=$(RESULTS)/2_floorplan.odb TPP_OUT=$(WORK_HOME)/power/tpp_power.toml $(OPENROAD) scripts/power_sources.tcl
 	diff -u signoff/tpp_power.toml $(WORK_HOME)/power/tpp_power.toml
+
+# the sign-off run's power by unit and cell kind; POWER_ODB must be the database that the run judged
+POWER_ODB ?= $(ECO_RESULTS)/6_final.odb
+POWER_SIGNOFF ?= build/signoff/tpp
+POWER_TSV = $(POWER_SIGNOFF)/power/instances.tsv
+POWER_OUT = $(WORK_HOME)/power
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py
+
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	TPP_ODB=$(POWER_ODB) TPP_OUT=$(POWER_OUT)/classes.tsv $(OPENROAD) scripts/power_classes.tcl
+	$(POWER_BREAKDOWN) $(POWER_TSV) $(POWER_OUT)/classes.tsv --report $(POWER_SIGNOFF)/report.json \
+		> $(POWER_OUT)/breakdown.rst
+	cat $(POWER_OUT)/breakdown.rst
+
+# $(1) what is broken, $(2) the script's arguments, $(3) the message it must give
+define power_rejects
+	if $(POWER_BREAKDOWN) $(2) > $(POWER_OUT)/selftest/check.log 2>&1; then \
+		echo "power_breakdown passed $(1)"; exit 1; fi
+	grep -q "$(3)" $(POWER_OUT)/selftest/check.log
+	@echo "power_breakdown rejects $(1): `cat $(POWER_OUT)/selftest/check.log`"
+endef
+
+power-breakdown-selftest:
+	rm -rf $(POWER_OUT)/selftest
+	mkdir -p $(POWER_OUT)/selftest
+	TPP_ODB=$(POWER_ODB) TPP_OUT=$(POWER_OUT)/selftest/classes.tsv $(OPENROAD) scripts/power_classes.tcl
+	head -n 1000 $(POWER_TSV) > $(POWER_OUT)/selftest/truncated.tsv
+	awk 'NR == 1000 {sub(/\t/, " ")} {print}' $(POWER_TSV) > $(POWER_OUT)/selftest/garbled.tsv
+	cut -f 1-5 $(POWER_TSV) > $(POWER_OUT)/selftest/no_total.tsv
+	awk -F '\t' -v OFS='\t' -v CONVFMT=%.17g 'NR > 1 {for (i = 3; i <= 6; i++) $$i *= 1.01} {print}' $(POWER_TSV) \
+		> $(POWER_OUT)/selftest/scaled.tsv
+	sed '100d' $(POWER_OUT)/selftest/classes.tsv > $(POWER_OUT)/selftest/short_classes.tsv
+	$(call power_rejects,a missing report,$(POWER_OUT)/selftest/none.tsv $(POWER_OUT)/selftest/classes.tsv,cannot read the power report)
+	$(call power_rejects,a report cut after 999 instances,$(POWER_OUT)/selftest/truncated.tsv $(POWER_OUT)/selftest/classes.tsv,the power report lacks)
+	$(call power_rejects,a garbled line,$(POWER_OUT)/selftest/garbled.tsv $(POWER_OUT)/selftest/classes.tsv,line 1000 cannot be read)
+	$(call power_rejects,a report without total_w,$(POWER_OUT)/selftest/no_total.tsv $(POWER_OUT)/selftest/classes.tsv,no column total_w)
+	$(call power_rejects,a class file short of one instance,$(POWER_TSV) $(POWER_OUT)/selftest/short_classes.tsv,the class file lacks)
+	$(call power_rejects,every instance 1% over the run's power,$(POWER_OUT)/selftest/scaled.tsv $(POWER_OUT)/selftest/classes.tsv --report $(POWER_SIGNOFF)/report.json,sums to .* gives)
+	$(POWER_BREAKDOWN) $(POWER_TSV) $(POWER_OUT)/selftest/classes.tsv --report $(POWER_SIGNOFF)/report.json \
+		> $(POWER_OUT)/selftest/breakdown.rst
+	@echo "power_breakdown passes the report of $(POWER_SIGNOFF): `tail -n 2 $(POWER_OUT)/selftest/breakdown.rst | head -n 1`"
+
+# workload power of an unrouted database: sign-off's power check writes the workload activity and then stops
+# at extraction, which an unrouted database cannot give; scripts/power_estimate.tcl reads that activity
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_FLOW = $(WORK_HOME)/estimate/flow/results/ihp-sg13g2/tpp
+
+power-estimate:
+	rm -rf $(WORK_HOME)/estimate
+	mkdir -p $(ESTIMATE_FLOW)/stage $(ESTIMATE_FLOW)/base
+	ln -s $(RESULTS)/$(ESTIMATE_STAGE).odb $(ESTIMATE_FLOW)/stage/6_final.odb
+	ln -s $(RESULTS)/$(ESTIMATE_STAGE).sdc $(ESTIMATE_FLOW)/stage/6_final.sdc
+	ln -s $(RESULTS)/1_2_yosys.v $(ESTIMATE_FLOW)/base/1_2_yosys.v
+	-signoff run signoff/tpp.toml --only power -D flow=$(WORK_HOME)/estimate/flow -D variant=stage \
+		-j $(NUM_CORES) --out build/signoff/estimate
+	test -s build/signoff/estimate/activity/activity.tcl
+	TPP_ODB=$(RESULTS)/$(ESTIMATE_STAGE).odb TPP_SDC=$(RESULTS)/$(ESTIMATE_STAGE).sdc \
+		TPP_ACTIVITY=build/signoff/estimate/activity/activity.tcl TPP_OUT=$(WORK_HOME)/estimate/instances.txt \
+		$(OPENROAD) scripts/power_estimate.tcl | tee $(WORK_HOME)/estimate/summary.txt
 
 .PHONY: views views-check views-selftest
 

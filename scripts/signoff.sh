@@ -47,6 +47,7 @@ step views make --no-print-directory views VIEWS_ODB=build/flow/results/ihp-sg13
   VIEWS_GDS=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.gds VIEWS_SPEF_DIR=build/signoff/views-input/parasitics
 step views-selftest make --no-print-directory views-selftest VIEWS_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step signoff signoff run signoff/tpp.toml -D variant=$variant -j "$jobs" --out build/signoff/tpp
+step power-breakdown make --no-print-directory power-breakdown POWER_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step floorplan-targets make --no-print-directory check-floorplan TPP_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step power-sources make --no-print-directory power-sources
 step clock-report make --no-print-directory clock-report
