@@ -124,8 +124,9 @@ database, and the floorplan check's self-test. It ends with a line `ci: N passed
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS (`make finish`), three repair
 rounds on the routed database (`make eco` from the sign-off run's own extraction of it, then `make eco2`
-and `make eco3`, doc/floorplan.rst), then `signoff run signoff/tpp.toml` on the last round's database and
-the project's own checks, with one line per step (scripts/signoff.sh). The flow and the repair rounds run
+and `make eco3`, doc/floorplan.rst), then the hand-off views from a parasitics-only sign-off run, then
+`signoff run signoff/tpp.toml` on the last round's database, which holds the built abstract and pin order to
+views/, then the power breakdown and the project's own checks, with one line per step (scripts/signoff.sh). The flow and the repair rounds run
 at 12 threads and the sign-off run at 8 jobs; the thread counts are pinned because the router's result
 follows them. In run 25 the flow took 153 minutes (detailed routing 127), the three rounds 44, 19 and 19,
 the sign-off run 14 and the project's own checks 11, 4 h 20 min in all. The sign-off
@@ -143,11 +144,13 @@ The project's own checks are:
 | `scan-sim` | scan shift through all eight chains of the final netlist at 40 ns (Icarus) |
 | `four-state` | four-state RTL simulation (Icarus) in which no output is unknown after reset |
 | `views` | hand-off views (doc/integration.rst): GDS, LEF abstract, Liberty and SPEF per corner, netlists, SDC, pin order, then `views-check` |
+| `power-breakdown` | the sign-off run's power by unit and cell kind (clock tree, gates, free and gated flops, buffers by kind, SRAMs, logic), which must add up to its `power_mw` |
 
 Each has a `-selftest` target (or, for the floorplan check, `check-floorplan-selftest`) that must see it
 fail on a broken input, except the two clock reports, which only report. Other targets: `make bench`,
 `make bench-lanes3`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
-`make eco`, `make eco2`, `make eco3`, `make groute` (trial global route). Add `FILTER_LANES=3` to build the three-lane variant under
+`make eco`, `make eco2`, `make eco3`, `make groute` (trial global route), `make power-estimate` (workload
+power of an unrouted stage, `ESTIMATE_STAGE=4_cts` by default, from sign-off's activity). Add `FILTER_LANES=3` to build the three-lane variant under
 `build/flow3`. `build/` may be a link to a cache folder.
 
 ## Repository
