@@ -240,14 +240,23 @@ built by the flow's tree builder with its settings given as flags in ``flow/conf
 setting                                 reason
 ======================================  ==========================================================
 leaf clusters of 8 sinks, 60 um across  the library's fan-out limit of 8 holds on clock nets too
-a trunk buffer every 200 um             a buf_16 drives 200 um of clock wire in a few picoseconds,
+a trunk buffer every 200 um             a buffer drives 200 um of clock wire in a few picoseconds,
                                         so closer buffers add only their own delay
-buffers sg13g2_buf_4 to buf_16          no inverters, so both edges keep their duty cycle
+buf_4 at the leaves, buf_4 or buf_8     no inverters, so both edges keep their duty cycle; with buf_16
+above, a buf_16 root                    allowed the builder took it for nearly every cell (run 26)
+no latency balancing, no dummy loads    the balancer put 126 buf_16 on the free-running tree ahead of
+                                        the gates (run 26)
+no tree under a gate of eight           the gate drives its registers directly, a gate delay after
+registers or fewer                      the free registers (``flow/pre_cts.tcl``)
+no clock net over fan-out 8             nets left wider are split by position (``flow/post_cts.tcl``)
 no tree buffer over an SRAM             the only layer over an SRAM is Metal5
 ======================================  ==========================================================
 
-Each SRAM is the only sink of its own clock gate, which sits next to the macro, so the tree builder treats
-the gate as a sink whose subtree adds the gate's delay. The capture registers of each SRAM hang on the
+From release 1.1 on, 151 gates stand in the tree, and a register behind a gate with a tree of its own is
+clocked up to 1.4 ns after the free registers (runs/r26_clock_gates.rst, which also gives the tree's figures
+for the current RTL). The rest of this section describes release 1.0's tree. Each SRAM is the only sink of
+its own clock gate, which sits next to the macro, so the tree builder treats the gate as a sink whose subtree
+adds the gate's delay. The capture registers of each SRAM hang on the
 ordinary register tree. ``scripts/clock_report.tcl`` (``make clock-report``) gives the insertion delay at
 every sink by kind, and each SRAM's clock pin against the mean of its capture registers, because the
 sign-off command counts only registers. The processing units have one gate each, which
