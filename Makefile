@@ -46,6 +46,15 @@ ECO_CLOCK_SLEW_CORNER ?= typ
 ECO_CLOCK_SLEW_CELL ?= sg13g2_buf_8
 # repairs of the round: design (slew, capacitance), setup, hold
 ECO_STEPS ?= design setup hold
+# query: after its repairs the round sizes up cells on the paths below ECO_SETUP_MARGIN at the slow corner,
+# found from its own timing, at most ECO_RESIZE_LIMIT of them (flow/eco_lib.tcl, eco_resize_from_paths)
+ECO_RESIZE ?=
+ECO_RESIZE_LIMIT ?= 40
+# 1: buffers with more than ECO_DOWNSIZE_SETUP of setup slack and ECO_DOWNSIZE_HOLD of hold slack on every
+# path through them go one size down, for power (eco_downsize_buffers)
+ECO_DOWNSIZE ?= 0
+ECO_DOWNSIZE_SETUP ?= 0.5
+ECO_DOWNSIZE_HOLD ?= 0.1
 ECO_SPEF_DIR = $(if $(filter 1,$(ECO_SIGNOFF_SPEF)),$(CURDIR)/build/signoff/eco-input-$(ECO_VARIANT)/parasitics)
 ECO_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(ECO_FROM)
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(ECO_VARIANT)
@@ -84,10 +93,12 @@ eco2:
 		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_SETUP_MARGIN=0.05 SETUP_MOVE_SEQUENCE=sizeup,swap SKIP_LAST_GASP=1 \
 		SKIP_GATE_CLONING=1
 
-# A third round: the cells listed in flow/eco_resize.txt, sized from sign-off's worst paths of the second
+# A third round: sizing alone, of the cells that the query picks from the second round's worst paths. The
+# round reads sign-off's extraction of that database and a swap keeps every net's wires, so the query
+# times its swaps on what sign-off will read.
 eco3:
 	$(MAKE) --no-print-directory eco ECO_FROM=eco2 ECO_VARIANT=eco3 ECO_ESTIMATE=placement ECO_STEPS= \
-		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_RESIZE=$(CURDIR)/flow/eco_resize.txt
+		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_RESIZE=query
 
 eco: finish
 	rm -rf $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS)) \
@@ -100,6 +111,8 @@ ifeq ($(ECO_SIGNOFF_SPEF),1)
 endif
 	TPP_ECO_FROM=$(ECO_SOURCE) TPP_ECO_ESTIMATE=$(ECO_ESTIMATE) TPP_ECO_TREES=$(ECO_TREES) \
 		TPP_ECO_SPEF_DIR=$(ECO_SPEF_DIR) TPP_ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) TPP_ECO_STEPS="$(ECO_STEPS)" TPP_ECO_RESIZE=$(ECO_RESIZE) \
+		TPP_ECO_RESIZE_LIMIT=$(ECO_RESIZE_LIMIT) TPP_ECO_DOWNSIZE=$(ECO_DOWNSIZE) \
+		TPP_ECO_DOWNSIZE_SETUP=$(ECO_DOWNSIZE_SETUP) TPP_ECO_DOWNSIZE_HOLD=$(ECO_DOWNSIZE_HOLD) \
 		TPP_ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
 		TPP_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) TPP_ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
 		TPP_ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS="$(ECO_CORNERS)" \

@@ -156,24 +156,19 @@ foreach step $steps {
 }
 eco_figures repaired
 
-# Cells sized by hand from sign-off's worst paths (TPP_ECO_RESIZE, lines of instance and master)
+# Sizing from the worst paths of the timing read here (TPP_ECO_RESIZE=query), and buffers one size down
+# where every path through them has ample slack (TPP_ECO_DOWNSIZE=1). Both only swap masters, so every net
+# keeps its extracted wires and the third round (make eco3) times its sizing on sign-off's extraction.
 if { [env_var_exists_and_non_empty TPP_ECO_RESIZE] } {
-  set resize [open $::env(TPP_ECO_RESIZE)]
-  foreach line [split [read $resize] "\n"] {
-    if { [regexp {^\s*(#|$)} $line] } {
-      continue
-    }
-    lassign $line name master_name
-    set inst [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if { $inst eq "NULL" || $master eq "NULL" } {
-      error "eco: cannot size $name to $master_name"
-    }
-    puts "eco: $name [[$inst getMaster] getName] to $master_name"
-    $inst swapMaster $master
+  if { $::env(TPP_ECO_RESIZE) ne "query" } {
+    error "eco: TPP_ECO_RESIZE is $::env(TPP_ECO_RESIZE), expected query or nothing"
   }
-  close $resize
+  eco_resize_from_paths $::env(SETUP_SLACK_MARGIN) slow fast $::env(TPP_ECO_RESIZE_LIMIT)
   eco_figures resized
+}
+if { [env_var_equals TPP_ECO_DOWNSIZE 1] } {
+  eco_downsize_buffers $::env(TPP_ECO_DOWNSIZE_SETUP) $::env(TPP_ECO_DOWNSIZE_HOLD) slow fast
+  eco_figures downsized
 }
 
 if { !$steiner } {

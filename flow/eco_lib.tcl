@@ -210,3 +210,382 @@ proc eco_macro_hold_uncertainty { uncertainty } {
   set_clock_uncertainty -hold $uncertainty $pins
   puts "eco: hold uncertainty $uncertainty ns at [llength $pins] SRAM clock pins"
 }
+
+# Sizes of each cell family in the kit, by the number that ends the master's name (sg13g2_buf_4)
+proc eco_family_sizes { } {
+  if { [info exists ::eco_families] } {
+    return
+  }
+  set ::eco_families [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if { [regexp {^(.*)_(\d+)$} [$master getName] -> stem size] } {
+        dict lappend ::eco_families $stem $size
+      }
+    }
+  }
+}
+
+# The next size up (step 1) or down (step -1) of an instance's master, or "" where the family has none or
+# where that master has no Liberty cell of the same function and pins, or must not be used.
+proc eco_step_master { cell step } {
+  eco_family_sizes
+  set inst [sta::sta_to_db_inst $cell]
+  set name [[$inst getMaster] getName]
+  if { ![regexp {^(.*)_(\d+)$} $name -> stem size] } {
+    return ""
+  }
+  set sizes [lsort -integer -unique [dict get $::eco_families $stem]]
+  set index [expr { [lsearch -exact $sizes $size] + $step }]
+  if { $index < 0 || $index >= [llength $sizes] } {
+    return ""
+  }
+  set target ${stem}_[lindex $sizes $index]
+  set master [[ord::get_db] findMaster $target]
+  set lib_cells [get_lib_cells -quiet */$target]
+  if { $master eq "NULL" || [llength $lib_cells] == 0 } {
+    return ""
+  }
+  set lib_cell [lindex $lib_cells 0]
+  if { [get_property $lib_cell dont_use]
+       || ![sta::equiv_cells [get_property $cell liberty_cell] $lib_cell] } {
+    return ""
+  }
+  return $master
+}
+
+# Cells that the sizing steps leave alone: registers, latches, clock gates, macros, fillers, and every cell
+# with a pin in a clock network. Ties have no input, so no path runs through one.
+proc eco_sizable { cell } {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master isFiller] || [$master isSequential] || [$master getType] ne "CORE"
+       || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"
+       || [get_property $cell is_clock_gate] || [get_property $cell is_macro]
+       || [get_property $cell is_memory] } {
+    return 0
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if { [sta::is_clock $pin] || [get_property $pin is_register_clock] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Worst slack of the paths through a pin at one corner, or 1e30 where no path passes.
+proc eco_slack_through { pin min_max corner } {
+  set ends [find_timing_paths -through $pin -path_delay $min_max -scenes $corner -sort_by_slack]
+  if { [llength $ends] == 0 } {
+    return 1e30
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+proc eco_endpoint_slack { pin corner } {
+  set ends [find_timing_paths -to $pin -path_delay max -scenes $corner -sort_by_slack]
+  if { [llength $ends] == 0 } {
+    error "eco: no setup path to [get_full_name $pin] at $corner"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# Drivers of the nets at a cell's inputs, whose load the cell's size changes.
+proc eco_input_drivers { cell } {
+  set drivers {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set iterator [$pin connected_pin_iterator]
+    while { [$iterator has_next] } {
+      set other [$iterator next]
+      if { [$other is_driver] && ![$other is_hierarchical] } {
+        lappend drivers $other
+      }
+    }
+    $iterator finish
+  }
+  return $drivers
+}
+
+# Nets on a cell that carry parasitics read from a SPEF, counted once for each corner. A master swap must
+# leave them all: the sizing steps time their swaps on the extraction and have no estimate to fall back on.
+proc eco_extracted_nets { cell } {
+  set drivers [concat [eco_input_drivers $cell] [get_pins -of_objects $cell -filter "direction == output"]]
+  set count 0
+  foreach scene [sta::scenes] {
+    foreach driver $drivers {
+      incr count [sta::parasitics_annotated $driver $scene]
+    }
+  }
+  return $count
+}
+
+# Slew and capacitance violations at the pins of the nets on a cell, from the timer's own checks. The
+# whole-design counts take about a second each on this block, too long to run after every swap. A net
+# whose pins have no limit or no slew gives no report, but the cell's own pins always have both.
+proc eco_limit_violations { cell } {
+  set count 0
+  set reported 0
+  foreach pin [get_pins -of_objects $cell] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [$pin is_pwr_gnd] } {
+      continue
+    }
+    sta::redirect_string_begin
+    set failed [catch { report_check_types -max_slew -max_capacitance -net $net -max_count 1000 } message]
+    set report [sta::redirect_string_end]
+    if { $failed } {
+      error "eco: slew and capacitance check of net [get_full_name $net]: $message"
+    }
+    if { [string match "*max slew*" $report] } {
+      incr reported
+    }
+    incr count [regexp -all {\(VIOLATED\)} $report]
+  }
+  if { $reported == 0 } {
+    error "eco: no slew check reported on the nets of [get_full_name $cell]"
+  }
+  return $count
+}
+
+# Combinational stages of a path that can be sized up, worst first: the cell delay on the path and the
+# output slew at the corner, the cell, its output pin and the larger master.
+proc eco_path_stages { end corner } {
+  set stages {}
+  set previous ""
+  set previous_arrival 0
+  foreach point [get_property $end points] {
+    set pin [$point pin]
+    set arrival [$point arrival]
+    if { $previous ne "" && [$pin is_driver] && ![$pin is_top_level_port]
+         && ![$previous is_top_level_port] && [$pin instance] eq [$previous instance] } {
+      set cell [$pin instance]
+      if { [eco_sizable $cell] } {
+        set master [eco_step_master $cell 1]
+        if { $master ne "" } {
+          set delay [sta::time_sta_ui [expr { $arrival - $previous_arrival }]]
+          lappend stages [list $delay [eco_pin_slew $pin $corner] $cell $pin $master]
+        }
+      }
+    }
+    set previous $pin
+    set previous_arrival $arrival
+  }
+  return [lsort -real -decreasing -index 0 $stages]
+}
+
+# The sizing steps need setup paths, and the extraction on the nets of the worst one at each corner named.
+# A net read from a SPEF counts as annotated at its corner, an estimated one does not. Returns the worst
+# setup slack at the first corner.
+proc eco_check_extraction { step corners } {
+  set worst ""
+  foreach name $corners {
+    set scene [sta::find_scene $name]
+    if { $scene eq "NULL" } {
+      error "eco: $step: no corner $name"
+    }
+    set end [lindex [find_timing_paths -path_delay max -scenes $name -sort_by_slack] 0]
+    if { $end eq "" } {
+      error "eco: $step: no setup paths at $name"
+    }
+    if { $worst eq "" } {
+      set worst [get_property $end slack]
+    }
+    set nets 0
+    set annotated 0
+    foreach point [get_property $end points] {
+      set pin [$point pin]
+      if { [$pin is_driver] } {
+        incr nets
+        incr annotated [sta::parasitics_annotated $pin $scene]
+      }
+    }
+    if { $annotated == 0 } {
+      error "eco: $step: none of the $nets nets of the worst setup path at $name has extracted parasitics"
+    }
+    puts "eco: $step: $annotated of the $nets nets of the worst setup path at $name extracted"
+  }
+  return $worst
+}
+
+# Setup endpoints below a margin at one corner, worst first.
+proc eco_setup_endpoints { margin corner count } {
+  set endpoints {}
+  foreach end [find_timing_paths -path_delay max -scenes $corner -slack_max $margin -group_path_count $count \
+                 -sort_by_slack] {
+    lappend endpoints [$end pin]
+  }
+  return $endpoints
+}
+
+# Setup repair by sizing on the timing that the round has read (with make eco3, sign-off's extraction of
+# the database). The endpoints below the margin at the setup corner are taken worst first, and on each path
+# the stage with the largest cell delay is swapped for the next size up. A swap is kept only if the
+# endpoint gains, no path through the drivers of the cell's inputs falls below its old worst or the margin,
+# hold through the cell and those drivers stays met at the hold corner (or loses nothing), and no slew or
+# capacitance limit is newly broken. Otherwise the old master goes back and the next stage is tried. The
+# search ends at limit swaps, or at five times as many trials.
+proc eco_resize_from_paths { margin corner hold_corner limit } {
+  set worst_before [eco_check_extraction "resize query" [list $corner $hold_corner]]
+  set below_before [llength [eco_setup_endpoints $margin $corner 100000]]
+  puts "eco: resize query: $below_before setup endpoints below $margin ns at $corner, worst $worst_before ns"
+
+  set refused [dict create]
+  set swaps 0
+  set trials 0
+  set stop "no candidate left"
+  while { 1 } {
+    if { $swaps >= $limit } {
+      set stop "limit of $limit swaps"
+      break
+    }
+    # a path end lives only until the next path search, so each endpoint's path is found again
+    set endpoints [eco_setup_endpoints $margin $corner 100]
+    if { [llength $endpoints] == 0 } {
+      set stop "no endpoint below the margin"
+      break
+    }
+    set swapped 0
+    foreach endpoint $endpoints {
+      set end [lindex [find_timing_paths -to $endpoint -path_delay max -scenes $corner -sort_by_slack] 0]
+      set slack [get_property $end slack]
+      foreach stage [eco_path_stages $end $corner] {
+        lassign $stage delay slew cell pin master
+        set key "[get_full_name $cell] [$master getName]"
+        if { $trials >= 5 * $limit } {
+          break
+        }
+        if { [dict exists $refused $key] } {
+          continue
+        }
+        incr trials
+        set drivers [eco_input_drivers $cell]
+        set driver_slacks {}
+        foreach driver $drivers {
+          lappend driver_slacks [list [eco_slack_through $driver max $corner] \
+                                   [eco_slack_through $driver min $hold_corner]]
+        }
+        set hold [eco_slack_through $pin min $hold_corner]
+        set violations [eco_limit_violations $cell]
+
+        set extracted [eco_extracted_nets $cell]
+        set inst [sta::sta_to_db_inst $cell]
+        set old [$inst getMaster]
+        $inst swapMaster $master
+        if { [eco_extracted_nets $cell] != $extracted } {
+          error "eco: resize query: swapping [get_full_name $cell] took the extracted parasitics off its nets"
+        }
+        set reason ""
+        set after [eco_endpoint_slack $endpoint $corner]
+        if { $after <= $slack } {
+          set reason "endpoint at $after ns"
+        }
+        foreach driver $drivers before $driver_slacks {
+          lassign $before setup_before hold_before
+          set setup_after [eco_slack_through $driver max $corner]
+          set hold_after [eco_slack_through $driver min $hold_corner]
+          if { $reason eq "" && $setup_after < min($setup_before, $margin) } {
+            set reason "[get_full_name $driver] from $setup_before to $setup_after ns"
+          }
+          if { $reason eq "" && $hold_after < min($hold_before, 0) } {
+            set reason "hold at [get_full_name $driver] from $hold_before to $hold_after ns at $hold_corner"
+          }
+        }
+        set hold_after [eco_slack_through $pin min $hold_corner]
+        if { $reason eq "" && $hold_after < min($hold, 0) } {
+          set reason "hold from $hold to $hold_after ns at $hold_corner"
+        }
+        set violations_after [eco_limit_violations $cell]
+        if { $reason eq "" && $violations_after > $violations } {
+          set reason "slew or capacitance violations at its nets from $violations to $violations_after"
+        }
+        if { $reason ne "" } {
+          $inst swapMaster $old
+          dict set refused $key 1
+          puts "eco: resize refused [get_full_name $cell] [$old getName] to [$master getName]: $reason"
+          continue
+        }
+        incr swaps
+        puts "eco: resize [get_full_name $cell] [$old getName] to [$master getName]\
+          at [get_full_name $endpoint], slack $slack to $after ns\
+          (stage [format %.3f $delay] ns, slew [format %.3f $slew] ns)"
+        set swapped 1
+        break
+      }
+      if { $swapped || $trials >= 5 * $limit } {
+        break
+      }
+    }
+    if { !$swapped } {
+      if { $trials >= 5 * $limit } {
+        set stop "limit of $trials trials"
+      }
+      break
+    }
+  }
+
+  set below [llength [eco_setup_endpoints $margin $corner 100000]]
+  set worst [get_property [lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
+  puts "eco: resize query: $swaps swaps, [dict size $refused] refused, stopped at $stop; setup endpoints\
+    below $margin ns at $corner $below_before to $below, worst $worst_before to $worst ns"
+  return $swaps
+}
+
+# Buffers one size down where every path through them has ample slack, for power. Pin slacks are the worst
+# over the round's corners, at least as strict as the slow corner for setup and the fast one for hold.
+# Buffers with no timed path through them (the scan chains in the func mode) are left alone. A swap is
+# kept only if the paths through the buffer stay above both bounds, the paths through its input's driver
+# above the hold bound (or lose nothing), and no slew or capacitance limit is newly broken. Hold is read
+# again through the buffer itself because the SRAMs' hold times grow with the input slew.
+proc eco_downsize_buffers { setup_bound hold_bound corner hold_corner } {
+  eco_check_extraction downsize [list $corner $hold_corner]
+  set count 0
+  set checked 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sg13g2_buf_*"] {
+    if { ![eco_sizable $cell] } {
+      continue
+    }
+    set master [eco_step_master $cell -1]
+    if { $master eq "" } {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set setup [get_property $output slack_max]
+    set hold [get_property $output slack_min]
+    if { $setup >= 1e29 || $hold >= 1e29 || $setup < $setup_bound || $hold < $hold_bound } {
+      continue
+    }
+    incr checked
+    set drivers [eco_input_drivers $cell]
+    set driver_holds {}
+    foreach driver $drivers {
+      lappend driver_holds [get_property $driver slack_min]
+    }
+    set violations [eco_limit_violations $cell]
+
+    set extracted [eco_extracted_nets $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    if { [eco_extracted_nets $cell] != $extracted } {
+      error "eco: downsize: swapping [get_full_name $cell] took the extracted parasitics off its nets"
+    }
+    set keep [expr { [get_property $output slack_max] >= $setup_bound
+                     && [get_property $output slack_min] >= $hold_bound
+                     && [eco_limit_violations $cell] <= $violations }]
+    foreach driver $drivers before $driver_holds {
+      if { [get_property $driver slack_min] < min($before, $hold_bound) } {
+        set keep 0
+      }
+    }
+    if { !$keep } {
+      $inst swapMaster $old
+      continue
+    }
+    incr count
+    puts "eco: downsize [get_full_name $cell] [$old getName] to [$master getName],\
+      setup $setup ns, hold $hold ns"
+  }
+  puts "eco: downsize: $count of $checked buffers with setup slack over $setup_bound ns and hold slack over\
+    $hold_bound ns taken one size down"
+  return $count
+}

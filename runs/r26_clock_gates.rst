@@ -189,5 +189,6 @@ Not run
 =======
 
 Detailed routing, the repair rounds, the sign-off run and the views, for run 26 and for trial H at this
-record's time. ``flow/eco_resize.txt`` names an instance that exists only in a database repeating run 25,
-so ``make eco3`` would stop on this netlist until its list is found by query.
+record's time. ``make eco3`` now finds its cells by query instead of the list in ``flow/eco_resize.txt``,
+which named an instance of run 25's database; the query has been run only on release 1.0's rebuilt
+routed database.

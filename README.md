@@ -36,8 +36,8 @@ below are still release 1.0's. signoff/tpp.toml carries the 56 mW bound as a goa
 database does not meet.
 
 `make signoff` runs the flow and three post-route repair rounds: `make eco` from sign-off's own extraction,
-`make eco2` (gate sizing and pin swaps) and `make eco3` (the cells listed in flow/eco_resize.txt, sized from
-sign-off's worst paths), then builds the hand-off views and runs the sign-off. Run 25 repeated run 24
+`make eco2` (gate sizing and pin swaps) and `make eco3` (sizing of the cells that a query picks from the
+worst paths on sign-off's extraction), then builds the hand-off views and runs the sign-off. Run 25 repeated run 24
 (runs/r24_make_signoff.rst) stage for stage: the same netlist after every round, the same figures, and the
 same GDS apart from its date fields.
 
@@ -94,10 +94,11 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 - Some clock-tree nets run round the event-buffer column: the tree builder counts wire straight across the
   SRAMs, and the router goes round them. The repair round only puts a buffer beside each clock pin slower
   than 120 ps at the typical corner (one in run 25).
-- flow/eco_resize.txt names one instance (`fanout10421`) that the first round's slew repair made. It holds
-  only for a database that repeats runs 24 and 25 (the same commit and thread counts); `make eco3` stops
-  with an error where the instance is missing, and its list must then be read again from sign-off's worst
-  paths.
+- `make eco3` now finds its cells by query from the worst paths in its own timing on sign-off's extraction
+  (at most 40 swaps; flow/eco_lib.tcl, `eco_resize_from_paths`). It has been run once, on release 1.0's
+  rebuilt routed database: 40 swaps took the round's worst setup from -1.536 to -0.302 ns. The routing of its
+  changes and a sign-off run after it had not been seen at this commit. The downsizing pass
+  (`ECO_DOWNSIZE=1`) is off and has not been run.
 - The second round's own slack on the paths it touches rests partly on the resizer's Steiner estimate: in
   run 24 it read +0.112 ns at a gate enable that the routed wires kept at -0.021 ns
   (runs/r25_release.rst). Only the sign-off run after a round decides.
