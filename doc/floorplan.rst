@@ -207,9 +207,10 @@ repair round on the routed database:
 Two more rounds run on the repaired database. ``make eco2`` repairs setup alone by gate sizing and pin
 swaps, with the Steiner estimate for the nets that it touches: a global-route estimate on a repaired
 database stopped the resizer (RSZ-0074, runs 14 and 17), and sizing makes no net that would need new
-guides. ``make eco3`` sizes the cells listed in ``flow/eco_resize.txt``, which are chosen by reading
-sign-off's worst paths of the round before. In run 24 the second round took the first round's -0.037 ns
-to -0.021 ns, and the third, one buf_1 fanout buffer sized to buf_4, to +0.070 ns.
+guides. ``make eco3`` sizes cells that it picks itself from the worst setup paths in its own timing on
+sign-off's extraction of the round before (``eco_resize_from_paths`` in ``flow/eco_lib.tcl``, at most 40
+swaps), since a swap keeps every net's wires. In run 24 the second round took the first round's -0.037 ns
+to -0.021 ns, and the third, then one buf_1 fanout buffer sized to buf_4 by hand, to +0.070 ns.
 
 The second round's own figure is not to be trusted on the paths it touches. The resizer estimates every net
 at a gate that it sizes or whose pins it swaps from Steiner trees again, and the routed wires of those nets
