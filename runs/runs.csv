@@ -28,3 +28,4 @@ r24b,ed73585,2,second and third repair rounds on run 24's database (sizing); SIG
 r25,8ed8302,2,release run v1.0: make signoff from scratch with the three repair rounds inside; SIGNOFF PASS (record check included) and signoff --release PASS; figures equal run 24's,0.070,0.00,0.056,0,0,1023095,r25_release.rst
 r26,e08d258,2,make finish from scratch with clock gates and the new tree; stopped at global route (GRT-0232 after the repair); estimate 34.5 mW at the tree,-0.06,,0.05,0,,,r26_clock_gates.rst
 r26h,159d87d,2,trial through global route with gates of eight and no tree under small gates; estimate 34.1 mW at the tree,0.006,,0.031,0,,,r26_clock_gates.rst
+r27,c03937d,2,make signoff from scratch; flow step to a routed database (byte-identical to trial H) then stopped in the first repair round; sign-off before repair 34.381 mW and port skew 0.864 ns,-0.542,-3.72,-0.061,0,0,951290,r27_routed_base.rst

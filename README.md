@@ -29,11 +29,17 @@ by +0.056 ns at the fast corner. `signoff run --release` on the same database al
 
 Release 1.1 adds clock gates on the registers that only hold (configuration registers and tables, BIST pin
 registers, the ADC row, SRAM read captures, readout FIFO) and a clock tree with smaller cells and no latency
-balancing, with function, pins and outline unchanged. The bench is unchanged and passes. The workload
-estimate at the tree is 34.1 mW against 71.4 mW for release 1.0 by the same estimate
-(runs/r26_clock_gates.rst). No database of the current RTL has been routed or signed off yet, so the figures
-below are still release 1.0's. signoff/tpp.toml carries the 56 mW bound as a goal, which release 1.0's
-database does not meet.
+balancing, with function, pins and outline unchanged. The bench is unchanged and passes. Run 27
+(runs/r27_routed_base.rst) is its first `make signoff`, on a clean checkout of c03937d. Its flow step gave a
+routed database with no routing violations, and sign-off's workload power on it is 34.38 mW before any
+repair round (release 1.0's routed database: 74.01 mW; the goal in signoff/tpp.toml: at most 56 mW). The
+run was stopped in its first repair round, so no repaired database of release 1.1 has been signed off, and
+the figures below are still release 1.0's. Besides the misses that the repair rounds are there for, that
+sign-off run found one that they do not mend: port skew at the slow corner is 0.864 ns against 0.5
+(signoff/pending). The port registers on the free tree arrive early against the mean latency, which the
+registers behind gated trees pull late. flow/port_balance.tcl now puts buffer chains in front of the early
+port registers after the tree. In a trial of the tree stage on run 27's placement it brought the worst from
+0.984 to 0.329 ns in the stage's own timing, but it has not yet been run through routing.
 
 `make signoff` runs the flow and three post-route repair rounds: `make eco` from sign-off's own extraction,
 `make eco2` (gate sizing and pin swaps) and `make eco3` (sizing of the cells that a query picks from the
@@ -64,7 +70,7 @@ tag `v1.0`) unless another run is named. Run 24 gave the same figures.
 | row interval | at most 12 cycles | 12 | r25 |
 | candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r25 |
 | cells | about 33,000 (estimate) | 45,223 logic cells after synthesis with FILTER_LANES = 2 (48,554 with buffers; 52,839 with 3 lanes in r01), 58,570 placed | r25 |
-| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 1.0: 74.58 mW at sign-off; current RTL: 34.1 mW estimated at the tree, not yet measured at sign-off | r25; r26 |
+| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 1.0: 74.58 mW at sign-off; release 1.1: 34.38 mW at sign-off on the routed database before repair | r25; r27 |
 | clk insertion delay | none set | 1.70 to 2.53 ns at the slow corner, mean 2.07 ns; 0.77 to 1.21 ns at the fast | r25 |
 | global-route overflow | none | 0; detailed routing 0 violations | r25 |
 
@@ -86,9 +92,16 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 
 ## Known weaknesses
 
-- Release 1.1 is not done. Its RTL and flow changes have been run only through global route (trial H of
-  runs/r26_clock_gates.rst); no database of them has been routed, repaired or signed off, and its power is an
-  estimate at the tree.
+- Release 1.1 is not signed off. Run 27 routed it and read it at sign-off before repair: setup -0.542 ns at
+  the slow corner in filter lane 0, hold -0.061 ns at an SRAM's BIST data input, one capacitance pin, 5
+  clock pins over the slew limit, and port skew 0.864 ns (runs/r27_routed_base.rst). The repair rounds were
+  not completed, so their effect on release 1.1 is unseen.
+- Port skew: the fix after the tree (flow/port_balance.tcl, 251 buf_2 in chains in the trial) is judged at
+  the tree only. Its port-register search follows the logic from the ports in the database and agrees with sign-off's
+  list for most registers, but not for the clock gates that sign-off also counts.
+- `make signoff` no longer fits a working session. Run 27's flow step took 3 h 10 min, and the first repair
+  round routes 8,156 nets again (release 1.0: 2,927), most of them moved by the sizing of 1,311 reset-tree
+  buffers; its detailed routing took about four hours beside another run.
 - Without latency balancing, registers behind a clock gate with a tree of its own are clocked up to 1.4 ns
   after the free registers (run 26's tree), and the repair puts hold delay on the paths into them.
 - Some clock-tree nets run round the event-buffer column: the tree builder counts wire straight across the
