@@ -250,12 +250,21 @@ no latency balancing, no dummy loads    the balancer put 126 buf_16 on the free-
 no tree under a gate of eight           the gate drives its registers directly, a gate delay after
 registers or fewer                      the free registers (``flow/pre_cts.tcl``)
 no clock net over fan-out 8             nets left wider are split by position (``flow/post_cts.tcl``)
+buf_2 chains ahead of early port        sign-off holds port registers within 0.5 ns of the mean clk
+registers, to 0.15 ns under the mean    latency, which the gated trees pull late
+                                        (``flow/port_balance.tcl``)
 no tree buffer over an SRAM             the only layer over an SRAM is Metal5
 ======================================  ==========================================================
 
 From release 1.1 on, 151 gates stand in the tree, and a register behind a gate with a tree of its own is
 clocked up to 1.4 ns after the free registers (runs/r26_clock_gates.rst, which also gives the tree's figures
-for the current RTL). The rest of this section describes release 1.0's tree. Each SRAM is the only sink of
+for the current RTL). The port registers on the free tree then arrive early against the mean clk latency:
+run 27 read port skew of 0.864 ns at the slow corner on its routed database. After the tree, each clock net
+with a port register more than about 0.2 ns under the mean gets a chain of buf_2 in front of those
+registers, one stage for every 0.105 ns that its earliest one lacks. In the tree stage of a trial on run 27's
+placement (the flow's own timing, slow corner, placement parasitics) that took 251 buffers on 106 nets and
+brought the worst port register from 0.984 to 0.329 ns off the mean. The stage's repair then ended at setup
+-0.64 ns with 805 hold cells (run 27: -0.78 ns, 726 cells). The rest of this section describes release 1.0's tree. Each SRAM is the only sink of
 its own clock gate, which sits next to the macro, so the tree builder treats the gate as a sink whose subtree
 adds the gate's delay. The capture registers of each SRAM hang on the
 ordinary register tree. ``scripts/clock_report.tcl`` (``make clock-report``) gives the insertion delay at

@@ -46,6 +46,18 @@ set ::clock_tree_built 1
 set ::tpp_scan_replaced 1
 read_sdc $::env(TPP_SDC)
 estimate_parasitics -placement
+
+# port skew
+# buf_2 gives about 0.105 ns a stage at the slow corner on these short nets; a target 0.15 ns under the
+# mean leaves room for the mean to move with routing (0.1 ns from the tree to routing in run 27)
+source [file dirname [info script]]/port_balance.tcl
+set port_pins [port_registers]
+set clk_mean [report_port_skew $port_pins "after the tree"]
+delay_early_port_registers $port_pins [expr { $clk_mean - 0.15 }] 0.105 sg13g2_buf_2
+detailed_placement
+estimate_parasitics -placement
+report_port_skew $port_pins "after the delays"
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
