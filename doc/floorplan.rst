@@ -264,7 +264,9 @@ with a port register more than about 0.2 ns under the mean gets a chain of buf_2
 registers, one stage for every 0.105 ns that its earliest one lacks. In the tree stage of a trial on run 27's
 placement (the flow's own timing, slow corner, placement parasitics) that took 251 buffers on 106 nets and
 brought the worst port register from 0.984 to 0.329 ns off the mean. The stage's repair then ended at setup
--0.64 ns with 805 hold cells (run 27: -0.78 ns, 726 cells). The rest of this section describes release 1.0's tree. Each SRAM is the only sink of
+-0.64 ns with 805 hold cells (run 27: -0.78 ns, 726 cells). The clock nets then lose the non-default
+rules that the tree builder gives them, because one of them stopped the global router with those chains
+in place (GRT-0183); the trial passed global route with no overflow and setup +0.015 ns. The rest of this section describes release 1.0's tree. Each SRAM is the only sink of
 its own clock gate, which sits next to the macro, so the tree builder treats the gate as a sink whose subtree
 adds the gate's delay. The capture registers of each SRAM hang on the
 ordinary register tree. ``scripts/clock_report.tcl`` (``make clock-report``) gives the insertion delay at

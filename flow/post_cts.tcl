@@ -64,5 +64,14 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# the tree's non-default rules
+# With the port delay chains in place, global routing stopped on a gated tree's root net, which carries a
+# rule of its own (GRT-0183, heap underflow, trial P of run 27). Clock nets are routed at the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # repair buffers get their supply pins
 global_connect

@@ -163,7 +163,29 @@ hold cells                        726                  805
 ================================  ===================  =======================
 
 These figures come from the flow's own timing of the tree stage (placement parasitics), whose mean latency
-(2.655 ns) lies above sign-off's after routing (2.283 ns). The step has not been routed or signed off.
+(2.655 ns) lies above sign-off's after routing (2.283 ns).
+
+Global route of trial P first stopped in the incremental route after the design repair:
+
+::
+
+    [ERROR GRT-0183] Net clknet_0_u_bist\/dout_clk: heap underflow during 3D maze routing.
+
+The net is the root of the BIST read word's gated tree, one of 358 clock nets that the tree builder gives a
+non-default rule. With the rules taken off those nets (now at the end of ``flow/post_cts.tcl``), the same
+tree passed global route:
+
+================================  ===================  =======================
+global route, slow corner         run 27 (trial H)     trial P
+================================  ===================  =======================
+overflow                          0                    0
+setup after the repair            +0.006 ns            +0.015 ns
+hold after the repair             +0.031 ns            -0.034 ns at one endpoint (EB3's
+                                                       ``A_BIST_DIN[49]``)
+hold cells added                  18                   8
+================================  ===================  =======================
+
+The step has not been routed in detail or signed off.
 
 Repair rounds
 =============

@@ -39,7 +39,9 @@ sign-off run found one that they do not mend: port skew at the slow corner is 0.
 (signoff/pending). The port registers on the free tree arrive early against the mean latency, which the
 registers behind gated trees pull late. flow/port_balance.tcl now puts buffer chains in front of the early
 port registers after the tree. In a trial of the tree stage on run 27's placement it brought the worst from
-0.984 to 0.329 ns in the stage's own timing, but it has not yet been run through routing.
+0.984 to 0.329 ns in the stage's own timing, and global route then had no overflow and setup +0.015 ns, once
+the tree's non-default rules were taken off (they stopped the router with GRT-0183). It has not yet been
+routed in detail or signed off.
 
 `make signoff` runs the flow and three post-route repair rounds: `make eco` from sign-off's own extraction,
 `make eco2` (gate sizing and pin swaps) and `make eco3` (sizing of the cells that a query picks from the
