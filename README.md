@@ -99,7 +99,9 @@ nothing was padded or cut (runs/r01_synthesis.rst).
   clock pins over the slew limit, and port skew 0.864 ns (runs/r27_routed_base.rst). The repair rounds were
   not completed, so their effect on release 1.1 is unseen.
 - Port skew: the fix after the tree (flow/port_balance.tcl, 251 buf_2 in chains in the trial) is judged at
-  the tree only. Its port-register search follows the logic from the ports in the database and agrees with sign-off's
+  the tree and at global route only. The clock nets now route at the default width and spacing, since the
+  tree builder's non-default rules stopped the global router with the chains in place; their coupling at
+  sign-off is unseen. Its port-register search follows the logic from the ports in the database and agrees with sign-off's
   list for most registers, but not for the clock gates that sign-off also counts.
 - `make signoff` no longer fits a working session. Run 27's flow step took 3 h 10 min, and the first repair
   round routes 8,156 nets again (release 1.0: 2,927), most of them moved by the sizing of 1,311 reset-tree
