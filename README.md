@@ -115,7 +115,8 @@ nothing was padded or cut (runs/r01_synthesis.rst).
   (at most 40 swaps; flow/eco_lib.tcl, `eco_resize_from_paths`). It has been run once, on release 1.0's
   rebuilt routed database: 40 swaps took the round's worst setup from -1.536 to -0.302 ns. The routing of its
   changes and a sign-off run after it had not been seen at this commit. The downsizing pass
-  (`ECO_DOWNSIZE=1`) is off and has not been run.
+  (`ECO_DOWNSIZE=1`) is off and has not been run. A swap is refused when the slew and capacitance
+  violations on the cell's own nets grow in number, so a swap that only worsens one already there passes.
 - The second round's own slack on the paths it touches rests partly on the resizer's Steiner estimate: in
   run 24 it read +0.112 ns at a gate enable that the routed wires kept at -0.021 ns
   (runs/r25_release.rst). Only the sign-off run after a round decides.
