@@ -47,6 +47,10 @@ set ::tpp_scan_replaced 1
 read_sdc $::env(TPP_SDC)
 estimate_parasitics -placement
 
+# reset trees up to buf_4 before the repair and the router see them (flow/reset_tree.tcl)
+source [file dirname [info script]]/reset_tree.tcl
+puts "post_cts: [size_reset_tree] reset-tree buffers sized up to buf_4"
+
 # port skew
 # buf_2 gives about 0.105 ns a stage at the slow corner on these short nets; a target 0.15 ns under the
 # mean leaves room for the mean to move with routing (0.1 ns from the tree to routing in run 27)
