@@ -50,6 +50,8 @@ estimate_parasitics -placement
 # reset trees up to buf_4 before the repair and the router see them (flow/reset_tree.tcl)
 source [file dirname [info script]]/reset_tree.tcl
 puts "post_cts: [size_reset_tree] reset-tree buffers sized up to buf_4"
+# the sized cells' nets must be estimated again before any buffer goes in (EST-0104 otherwise)
+estimate_parasitics -placement
 
 # port skew
 # buf_2 gives about 0.105 ns a stage at the slow corner on these short nets; a target 0.15 ns under the
