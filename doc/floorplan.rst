@@ -178,7 +178,10 @@ repair round on the routed database:
    missed hold at the typical corner only because the round never saw it.
 2. ``flow/eco_trees.tcl`` sizes every buf_1 and buf_2 on the reset trees up to buf_4 (``ECO_TREES=reset``):
    the flow's fan-out repair builds those trees of the smallest buffers, and its timing repair leaves
-   recovery paths alone. Repeaters on slow clock nets (``ECO_TREES=1``) are kept out (run 17). With them,
+   recovery paths alone. Since run 28 the tree stage (``flow/post_cts.tcl``) does the same sizing ahead of
+   its timing repair (``flow/reset_tree.tcl``), so the round finds none left on the flow's databases. Done
+   in the round on the routed database (run 27), the sizing of 1,311 buffers and the placement moves around
+   them sent 8,156 nets back to the router. Repeaters on slow clock nets (``ECO_TREES=1``) are kept out (run 17). With them,
    the nets whose pins the tree steps change are left out of the SPEF so as to keep their estimate, but
    ``read_spef`` drops the estimate of every net at its corner, so those nets would be timed with no wire
    (a probe on run 24's first round's database: 0.090 pF of wire extracted, 0.111 pF estimated, 0 after
