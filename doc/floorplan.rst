@@ -187,23 +187,35 @@ repair round on the routed database:
    (a probe on run 24's first round's database: 0.090 pF of wire extracted, 0.111 pF estimated, 0 after
    the read). Sizing the reset trees changes no net's pins (0 nets in run 24), so the rounds that
    ``make signoff`` runs are not affected.
-3. ``flow/eco.tcl`` routes every net globally so that the resizer can rebuffer along complete routes, and
+3. Port registers of clk further than 0.35 ns from the mean clk latency at the slow corner are moved
+   (``flow/eco_ports.tcl``, ``ECO_PORT_SKEW``), after the round's global route of every net (step 4) and
+   ahead of its repairs, which then see the new clocks, in a global-route window of their own. Sign-off counts the scan chains' first and last registers as port
+   registers in the func mode too (scan_in to SCD, Q to scan_out), and the tree stage's search leaves the
+   scan ports out: on run 28's routed database the tree stage's 657 port registers lay within 0.18 ns of
+   the mean (2.398 ns), and the chain ends from 0.808 ns before it (``u_rst_clk/stage1``, head of chain 0)
+   to 0.529 ns after it (a register-file entry behind two gates, tail of chain 4). An early one gets a
+   chain of buf_2 in front of it, as in the tree stage, to 0.15 ns under the mean; a late one leaves its
+   leaf net for the net that drives the leaf buffer, which takes that buffer's delay off its clock, and a
+   buffer left with no load is removed. Six of the late ones were BIST registers behind a tree-stage delay
+   buffer (buf_2) that routing had left with 0.76 ns of slew; moved, they hang on the net ahead of it. The
+   moved pin's new net keeps sign-off's extraction, which has no wire to it, until the round's routing.
+4. ``flow/eco.tcl`` routes every net globally so that the resizer can rebuffer along complete routes, and
    repairs slew and capacitance (20% margin), setup (0.02 ns margin) and hold. The repair may change a
    cell's footprint, and removes no buffers (``ECO_SKIP_BUFFER_REMOVAL=1``): a removal merges two nets, and
    the global router then stopped on a net that the slew repair had made (GRT-0013, run 17).
-4. Hold is repaired with a margin of 0.1 ns (``ECO_HOLD_MARGIN``), and the minimum port delays are set a
+5. Hold is repaired with a margin of 0.1 ns (``ECO_HOLD_MARGIN``), and the minimum port delays are set a
    further 0.1 ns earlier for the round only (``ECO_PORT_HOLD_MARGIN``). The flow's SDC gives each port one
    reference pin for all corners, while sign-off picks the pin at the mean arrival of each corner in a
    session of its own. The two differed by about 0.04 ns in run 23, and its routing after the hold repair
    moved the worst input by another 0.09 ns, so an input held by 0.052 ns in the round missed by 0.068 ns
    at sign-off.
-5. Inside the incremental window, every register or SRAM clock pin whose slew at the typical corner is over
+6. Inside the incremental window, every register or SRAM clock pin whose slew at the typical corner is over
    120 ps (sign-off's limit is 150 ps) gets a buf_8 beside it (``ECO_CLOCK_SLEW``). In run 23 one tree net
    had its driver north of EB0 and three loads south of it; the tree builder counts the wire straight across
    the SRAM, and the router takes it round the west street (1.3 mm of wire for 0.45 mm between the pins,
    301 ps at ``u_bist/sram_din[39]``). Inserted before the round's global route, the buffer changed that
    route and the slew repair stopped on another net (RSZ-0074).
-6. Only new and resized cells are legalised; the wires come off every net whose pins changed or moved, and
+7. Only new and resized cells are legalised; the wires come off every net whose pins changed or moved, and
    every other net gets its own guides back. ``flow/eco_route.tcl`` routes those nets in a session of its
    own, repairs antennas (up to five rounds, with a 20% margin) and fills.
 

@@ -127,6 +127,14 @@ if { $steiner } {
 }
 read_source_spef $tree_nets
 
+# Port registers further than TPP_ECO_PORT_SKEW ns from the mean clk latency (eco_ports.tcl), ahead of the
+# repairs so that they see the new clocks.
+if { [env_var_exists_and_non_empty TPP_ECO_PORT_SKEW] } {
+  source [file dirname [info script]]/eco_ports.tcl
+  eco_port_skew $::env(TPP_ECO_PORT_SKEW) $::env(TPP_ECO_PORT_STAGE) sg13g2_buf_2
+  eco_figures ports
+}
+
 # Slew and capacitance first, with the flow's margins; then setup, then hold. With the global-route
 # estimate the repair runs outside the incremental window, as in the flow's own global route step, since
 # the resizer routes its changes itself; inside the window the incremental route overran an edge's usage
