@@ -48,6 +48,9 @@ ECO_CLOCK_SLEW_CELL ?= sg13g2_buf_8
 # round's repairs (flow/eco_ports.tcl; empty: none), with chains of buf_2 of ECO_PORT_STAGE ns a stage
 ECO_PORT_SKEW ?= 0.35
 ECO_PORT_STAGE ?= 0.105
+# setup slack (ns, slow corner) that a register still below the setup margin reaches by a delayed clock
+# (flow/eco_skew.tcl; empty: none); make eco3 sets 0.15
+ECO_SKEW ?=
 # repairs of the round: design (slew, capacitance), setup, hold
 ECO_STEPS ?= design setup hold
 # query: after its repairs the round sizes up cells on the paths below ECO_SETUP_MARGIN at the slow corner,
@@ -94,7 +97,7 @@ finish:
 # (RSZ-0074, runs 14 and 17) and sizing makes no new net that would need guides.
 eco2:
 	$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_ESTIMATE=placement ECO_STEPS=setup \
-		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_PORT_SKEW= ECO_SETUP_MARGIN=0.05 SETUP_MOVE_SEQUENCE=sizeup,swap SKIP_LAST_GASP=1 \
+		ECO_TREES=0 ECO_PORT_SKEW= ECO_SETUP_MARGIN=0.05 SETUP_MOVE_SEQUENCE=sizeup,swap SKIP_LAST_GASP=1 \
 		SKIP_GATE_CLONING=1
 
 # A third round: sizing alone, of the cells that the query picks from the second round's worst paths. The
@@ -102,7 +105,7 @@ eco2:
 # times its swaps on what sign-off will read.
 eco3:
 	$(MAKE) --no-print-directory eco ECO_FROM=eco2 ECO_VARIANT=eco3 ECO_ESTIMATE=placement ECO_STEPS= \
-		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_PORT_SKEW= ECO_RESIZE=query
+		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_PORT_SKEW= ECO_RESIZE=query ECO_SKEW=0.15
 
 eco: finish
 	rm -rf $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS)) \
@@ -120,7 +123,7 @@ endif
 		TPP_ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
 		TPP_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) TPP_ECO_CLOCK_SLEW_CORNER=$(ECO_CLOCK_SLEW_CORNER) \
 		TPP_ECO_CLOCK_SLEW_CELL=$(ECO_CLOCK_SLEW_CELL) \
-		TPP_ECO_PORT_SKEW=$(ECO_PORT_SKEW) TPP_ECO_PORT_STAGE=$(ECO_PORT_STAGE) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS="$(ECO_CORNERS)" \
+		TPP_ECO_PORT_SKEW=$(ECO_PORT_SKEW) TPP_ECO_PORT_STAGE=$(ECO_PORT_STAGE) TPP_ECO_SKEW=$(ECO_SKEW) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) CORNERS="$(ECO_CORNERS)" \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) MATCH_CELL_FOOTPRINT=$(ECO_MATCH_FOOTPRINT) \
 		SKIP_BUFFER_REMOVAL=$(ECO_SKIP_BUFFER_REMOVAL) \
 		run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco

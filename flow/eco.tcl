@@ -164,6 +164,16 @@ foreach step $steps {
 }
 eco_figures repaired
 
+# Useful skew for the setup endpoints still below the margin (TPP_ECO_SKEW, the slack to reach; make eco3):
+# the capture register's clock is delayed where its launched paths and its hold can give the time
+# (eco_skew.tcl), ahead of the sizing, whose gains routing partly takes back.
+if { [env_var_exists_and_non_empty TPP_ECO_SKEW] } {
+  source [file dirname [info script]]/eco_skew.tcl
+  eco_setup_skew $::env(SETUP_SLACK_MARGIN) $::env(TPP_ECO_SKEW) $::env(TPP_ECO_PORT_STAGE) sg13g2_buf_2 \
+    slow fast $::env(HOLD_SLACK_MARGIN) 0.35
+  eco_figures skewed
+}
+
 # Sizing from the worst paths of the timing read here (TPP_ECO_RESIZE=query), and buffers one size down
 # where every path through them has ample slack (TPP_ECO_DOWNSIZE=1). Both only swap masters, so every net
 # keeps its extracted wires and the third round (make eco3) times its sizing on sign-off's extraction.

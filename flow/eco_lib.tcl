@@ -167,8 +167,41 @@ proc eco_clock_sink_buffers { corner limit cell } {
     dict lappend by_net $net $name
     puts "eco: clock pin $name at [format %.3f $slew] ns ($corner) on $net"
   }
-  set index 0
+  # The slow pins of a net are taken in groups within 50 um of each group's first pin, so that a buffer
+  # stands beside its pins: after the first round's port step one net reached six BIST pin registers
+  # 860 um apart (run 30), and a buffer at their centre would have left long wires behind it.
+  set groups {}
   dict for {net pins} $by_net {
+    set seeds {}
+    set members [dict create]
+    foreach name $pins {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] ok x y
+      if { !$ok } {
+        lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+      }
+      set placed 0
+      foreach seed $seeds {
+        lassign $seed index sx sy
+        if { abs($x - $sx) + abs($y - $sy) <= 50 * [$::block getDbUnitsPerMicron] } {
+          dict lappend members $index $name
+          set placed 1
+          break
+        }
+      }
+      if { !$placed } {
+        set index [llength $seeds]
+        lappend seeds [list $index $x $y]
+        dict lappend members $index $name
+      }
+    }
+    dict for {index group} $members {
+      lappend groups $net $group
+    }
+  }
+  # the round's name keeps the names of a later round's buffers apart from the first round's
+  set variant [expr { [info exists ::env(FLOW_VARIANT)] ? $::env(FLOW_VARIANT) : "eco" }]
+  set index 0
+  foreach {net pins} $groups {
     set xs 0
     set ys 0
     foreach name $pins {
@@ -186,7 +219,7 @@ proc eco_clock_sink_buffers { corner limit cell } {
     set x [expr { $xs / $n / 1000.0 }]
     set y [expr { $ys / $n / 1000.0 }]
     log_cmd insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list $x $y] \
-      -buffer_name eco_clk_sink_$index -net_name eco_clk_sink_net_$index
+      -buffer_name eco_clk_sink_${variant}_$index -net_name eco_clk_sink_net_${variant}_$index
     lappend changed $net
     incr index
   }

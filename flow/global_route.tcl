@@ -9,3 +9,28 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
+
+# The abstract that the chip holds (views/tpp.lef, release 1.0) obstructs every layer from the west edge to
+# x = 2021.425 um, not to the east edge at 2029.28 um: write_abstract_lef draws the obstruction over the
+# block's own shapes, and in release 1.0 the easternmost wire ended there. The east edge has no pins, so a
+# routing blockage over the strip east of that line on the signal layers keeps every wire inside the frozen
+# obstruction. scripts/views.tcl takes the blockages off before it writes the abstract, checks that no
+# shape reaches past the line, and writes the obstruction with that edge (doc/integration.rst).
+set tpp_obstruction_east 2021.425
+set tpp_block [ord::get_db_block]
+set tpp_dbu [$tpp_block getDbUnitsPerMicron]
+set tpp_die [$tpp_block getDieArea]
+set tpp_x1 [expr { round($tpp_obstruction_east * $tpp_dbu) }]
+if { $tpp_x1 >= [$tpp_die xMax] } {
+  error "global_route.tcl: the frozen obstruction edge $tpp_obstruction_east um lies outside the die"
+}
+set tpp_blocked 0
+foreach tpp_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  set tpp_layer [[ord::get_db_tech] findLayer $tpp_name]
+  if { $tpp_layer eq "NULL" } {
+    error "global_route.tcl: no layer $tpp_name"
+  }
+  odb::dbObstruction_create $tpp_block $tpp_layer $tpp_x1 [$tpp_die yMin] [$tpp_die xMax] [$tpp_die yMax]
+  incr tpp_blocked
+}
+puts "global_route.tcl: routing blocked east of $tpp_obstruction_east um on $tpp_blocked layers"

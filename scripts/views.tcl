@@ -25,7 +25,51 @@ proc stamp {path comment {source ""}} {
 if {$::env(TPP_VIEW) eq "abstract"} {
   read_db $::env(TPP_ODB)
 
+  # The chip holds the obstruction of release 1.0's abstract, which ends at x = 2021.425 um
+  # (flow/global_route.tcl). The routing blockages east of it are taken off first, since the abstract
+  # would count them as shapes; every obstruction rectangle that the abstract writer draws must then end
+  # at or before that line, and is written with it.
+  set frozen_east 2021.425
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] == round($frozen_east * $dbu)} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  puts "views: $removed routing blockages east of $frozen_east um taken off"
   write_abstract_lef -bloat_occupied_layers $out/tpp.lef
+  set input [open $out/tpp.lef r]
+  set lines [split [read $input] "\n"]
+  close $input
+  set in_obs 0
+  set rects 0
+  set written {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*RECT\s+)(\S+)(\s+)(\S+)(\s+)(\S+)(\s+)(\S+)(\s*;.*)$} $line \
+                                -> lead x1 s1 y1 s2 x2 s3 y2 tail]} {
+      if {$x2 > $frozen_east + 1e-6} {
+        error "views: an obstruction of the abstract ends at x = $x2 um, east of the frozen $frozen_east um"
+      }
+      set line "$lead$x1$s1$y1$s2$frozen_east$s3$y2$tail"
+      incr rects
+    }
+    lappend written $line
+  }
+  if {$rects == 0} {
+    error "views: the abstract has no obstruction rectangle"
+  }
+  set output [open $out/tpp.lef w]
+  puts -nonewline $output [join $written "\n"]
+  close $output
+  puts "views: $rects obstruction rectangles written to x = $frozen_east um"
   stamp $out/tpp.lef "# %s"
 
   # fill, decap and tap cells have no signal pins, so the plain netlist leaves them out; the netlist
