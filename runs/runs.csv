@@ -29,4 +29,5 @@ r25,8ed8302,2,release run v1.0: make signoff from scratch with the three repair 
 r26,e08d258,2,make finish from scratch with clock gates and the new tree; stopped at global route (GRT-0232 after the repair); estimate 34.5 mW at the tree,-0.06,,0.05,0,,,r26_clock_gates.rst
 r26h,159d87d,2,trial through global route with gates of eight and no tree under small gates; estimate 34.1 mW at the tree,0.006,,0.031,0,,,r26_clock_gates.rst
 r27,c03937d,2,make signoff from scratch; flow step to a routed database (byte-identical to trial H) then stopped in the first repair round; sign-off before repair 34.381 mW and port skew 0.864 ns,-0.542,-3.72,-0.061,0,0,951290,r27_routed_base.rst
-r28,8508572,2,make signoff from scratch with the reset trees sized and port registers balanced in the tree stage; flow step 5,162 s; sign-off before repair 35.32 mW and port skew 0.808 ns; reports lost with the machine,-0.406,,-0.073,,,,r28_tree_stage_sizing.rst
+r28,8508572,2,make signoff from scratch with the reset trees sized and port registers balanced in the tree stage; flow step 5162 s; sign-off before repair 35.32 mW and port skew 0.808 ns; reports lost with the machine,-0.406,,-0.073,,,,r28_tree_stage_sizing.rst
+r30,8127afd,2,make signoff from scratch with the first round's port step; SIGNOFF FAIL: setup in filter lane 0 (third round's sizing lost in legalisation and routing); clock-pin slew 228 ps at moved BIST pin registers; abstract obstruction one track wider; port skew 0.358 ns met; 35.698 mW,-0.2015,-0.5601,0.087,0,0,976191,r30_make_signoff.rst
