@@ -10,7 +10,9 @@ were worked through the same kind of cases, and DR-18 to DR-23 record them. DR-2
 placement repair called for. The clock gates added for release 1.1 on registers that only hold, and the clock
 tree built with them, were worked through the same cases again (each reset alone, APB writes across the
 crossing, BIST entry and exit, scan shift with the gates closed, the first cycle after each reset), and DR-25
-to DR-31 record them. Each finding below was worked as a concrete failing case, the plan was changed, and
+to DR-31 record them. The clock changes of the repair rounds for release 1.1 (port registers moved on the
+clock tree, useful skew at the last setup misses, buffers beside slow clock pins) were worked through the
+scan-shift, reset and first-cycle cases too, and DR-32 and DR-33 record them. Each finding below was worked as a concrete failing case, the plan was changed, and
 the test or run named in the last column covers it. Where a case holds, the fix column says that none is needed.
 A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded in ``runs/``.
 
@@ -300,3 +302,28 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
        paths into it. The gate enables are timed by the clock-gating setup and hold of each gate, against
        the gate's own clock arrival.
      - clock-gating, setup and hold checks after the tree (run 26) and at sign-off; ``make clock-report``
+   * - DR-32
+     - Useful skew at a capture register. The third repair round delays the clock of a register that still
+       misses setup by up to four buf_2. In scan shift its scan input is driven by the previous register of
+       its chain through no logic, so its hold (0.16 to 0.21 ns at the fast corner for the filter lane's
+       ``ped_sample`` registers in run 30) would fall below zero by the delay, and the shift would take the
+       neighbour's new bit. The register's own launched paths lose the same delay.
+     - high
+     - The step delays a register only where its launched paths keep the setup target after the delay and
+       hold at ``D`` and ``RESET_B`` keeps 0.1 ns, and it puts delay cells at the scan input until its hold
+       is back above 0.1 ns (``flow/eco_skew.tcl``). The reset and the first cycle after it are not changed:
+       the register's reset is asynchronous, and its recovery and removal are timed on the delayed clock.
+     - sign-off hold, recovery and removal in both modes at every corner; scan shift simulation of the final
+       netlist through all eight chains (``make scan-sim``); run 31
+   * - DR-33
+     - Port registers moved on the clock tree. The first round moves a late port register from its leaf net
+       to the net ahead of the leaf buffer, and the second puts a buf_8 beside a clock pin slower than
+       120 ps. A moved register is clocked earlier, so hold on its input ports and on the paths into it from
+       other registers shrinks; a register moved onto a net that spans the block gets a slow clock edge
+       (228 ps at the typical corner in run 30).
+     - medium
+     - The first round repairs hold after the move, with its 0.1 ns margin and the ports' extra 0.1 ns; the
+       second round's buffers add delay and so only add hold at those registers (their ``D`` pins held by
+       0.47 ns or more at the fast corner in run 30), and they stand within 50 um of their pins.
+     - sign-off port skew, clock-pin slew and hold at every corner; scan shift simulation of the final
+       netlist; runs 30 and 31

@@ -198,7 +198,10 @@ repair round on the routed database:
    leaf net for the net that drives the leaf buffer, which takes that buffer's delay off its clock, and a
    buffer left with no load is removed. Six of the late ones were BIST registers behind a tree-stage delay
    buffer (buf_2) that routing had left with 0.76 ns of slew; moved, they hang on the net ahead of it. The
-   moved pin's new net keeps sign-off's extraction, which has no wire to it, until the round's routing.
+   moved pin's new net keeps sign-off's extraction, which has no wire to it, until the round's routing, so
+   the round's clock-pin step (6) does not see the new wire: in run 30 that net, a branch of BIST pin gate
+   12, reached six registers 860 um apart, and sign-off read 228 ps at one of them. The second round
+   therefore runs the clock-pin step again on sign-off's extraction of the first round's routed database.
 4. ``flow/eco.tcl`` routes every net globally so that the resizer can rebuffer along complete routes, and
    repairs slew and capacitance (20% margin), setup (0.02 ns margin) and hold. The repair may change a
    cell's footprint, and removes no buffers (``ECO_SKIP_BUFFER_REMOVAL=1``): a removal merges two nets, and
@@ -214,7 +217,9 @@ repair round on the routed database:
    had its driver north of EB0 and three loads south of it; the tree builder counts the wire straight across
    the SRAM, and the router takes it round the west street (1.3 mm of wire for 0.45 mm between the pins,
    301 ps at ``u_bist/sram_din[39]``). Inserted before the round's global route, the buffer changed that
-   route and the slew repair stopped on another net (RSZ-0074).
+   route and the slew repair stopped on another net (RSZ-0074). A net's slow pins are taken in groups
+   within 50 um of each group's first pin, one buffer each, so that the buffer stands beside its pins
+   (since run 31; before, one buffer stood at the centre of all the net's slow pins).
 7. Only new and resized cells are legalised; the wires come off every net whose pins changed or moved, and
    every other net gets its own guides back. ``flow/eco_route.tcl`` routes those nets in a session of its
    own, repairs antennas (up to five rounds, with a 20% margin) and fills.
@@ -222,10 +227,21 @@ repair round on the routed database:
 Two more rounds run on the repaired database. ``make eco2`` repairs setup alone by gate sizing and pin
 swaps, with the Steiner estimate for the nets that it touches: a global-route estimate on a repaired
 database stopped the resizer (RSZ-0074, runs 14 and 17), and sizing makes no net that would need new
-guides. ``make eco3`` sizes cells that it picks itself from the worst setup paths in its own timing on
-sign-off's extraction of the round before (``eco_resize_from_paths`` in ``flow/eco_lib.tcl``, at most 40
-swaps), since a swap keeps every net's wires. In run 24 the second round took the first round's -0.037 ns
-to -0.021 ns, and the third, then one buf_1 fanout buffer sized to buf_4 by hand, to +0.070 ns.
+guides. It also runs the clock-pin step (6) on sign-off's extraction of the first round's database.
+``make eco3`` first delays the clock of each register still below the setup margin, where it can give the
+time (``flow/eco_skew.tcl``, ``ECO_SKEW=0.15``): a chain of buf_2 beside the clock pin, enough to reach
++0.15 ns, if the paths that the register launches keep that slack after the delay, hold at its ``D`` and
+``RESET_B`` pins keeps the round's 0.1 ns margin (judged with half the slow-corner delay before, and with
+the chain's own delay after, when a chain that leaves too little is taken out again), and a port register
+stays within 0.35 ns of the mean. Its scan input, driven by its chain neighbour through no logic, gets
+delay cells (dlygate4sd1) until its hold is back above the margin. It then sizes cells that it picks
+itself from the worst setup paths in its own timing on sign-off's extraction of the round before
+(``eco_resize_from_paths`` in ``flow/eco_lib.tcl``, at most 40 swaps), since a swap keeps every net's
+wires. In run 24 the second round took the first round's -0.037 ns to -0.021 ns, and the third, then one
+buf_1 fanout buffer sized to buf_4 by hand, to +0.070 ns. In run 30 the third round's three swaps on
+filter lane 0's worst path gave +0.215 ns in its own timing and +0.046 ns at sign-off, because the larger
+cells were legalised and their nets routed again longer (runs/r30_make_signoff.rst); the skew step ahead of
+the sizing was added for that.
 
 The second round's own figure is not to be trusted on the paths it touches. The resizer estimates every net
 at a gate that it sizes or whose pins it swaps from Steiner trees again, and the routed wires of those nets

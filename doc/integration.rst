@@ -23,7 +23,9 @@ Outline and pins
    * - routing layers
      - Metal1 to Metal5 for signals, TopMetal1 for the supply straps; TopMetal2 is free over the whole block
    * - obstructions (abstract)
-     - Metal1 to Metal5 and TopMetal1 over the whole block, except the pins
+     - Metal1 to Metal5 and TopMetal1 from x = 0 to x = 2,021.425 um over the full height, except the pins;
+       the strip from 2,021.425 um to the east edge (7.855 um) holds no block metal on any layer and is
+       free for the chip's routing
 
 Every signal pin is a Metal2 shape on the north and south edges and a Metal3 shape on the west edge, on whole
 routing tracks. The east edge has no pins. ``tpp_pins.csv`` gives every pin's edge, order, layer and centre.
@@ -290,7 +292,9 @@ it is in ``make signoff``.
      - copy of the flow's GDS
    * - abstract
      - ``tpp.lef``
-     - ``write_abstract_lef``, every occupied layer obstructed over the block
+     - ``write_abstract_lef``, every occupied layer obstructed over the block's shapes; the obstruction's
+       east edge is written at the frozen 2,021.425 um of release 1.0, which routing blockages east of it
+       (``flow/global_route.tcl``) keep every wire inside, and the script stops on any shape past it
    * - timing, slow corner (1.08 V, 125 C, maximum RC)
      - ``tpp_slow.lib``
      - ``write_timing_model``
