@@ -200,13 +200,6 @@ if { [env_var_exists_and_non_empty TPP_ECO_CLOCK_SLEW] } {
   eco_clock_sink_buffers $::env(TPP_ECO_CLOCK_SLEW_CORNER) $::env(TPP_ECO_CLOCK_SLEW) \
     $::env(TPP_ECO_CLOCK_SLEW_CELL)
   eco_figures clock_sinks
-  # A buffer beside a clock pin delays that register's clock and takes hold from the paths into it: in run
-  # 31's second round, which has no hold repair of its own, two event-buffer FIFO registers went to -0.011
-  # ns. If any hold endpoint then fails, hold is repaired again, in the same window, with the round's margin.
-  if { [sta::endpoint_violation_count min] > 0 } {
-    repair_timing_helper -hold
-    eco_figures clock_sinks_hold
-  }
 }
 
 # Legalise only the new and resized cells: the others are locked while the placer runs.
