@@ -31,3 +31,5 @@ r26h,159d87d,2,trial through global route with gates of eight and no tree under 
 r27,c03937d,2,make signoff from scratch; flow step to a routed database (byte-identical to trial H) then stopped in the first repair round; sign-off before repair 34.381 mW and port skew 0.864 ns,-0.542,-3.72,-0.061,0,0,951290,r27_routed_base.rst
 r28,8508572,2,make signoff from scratch with the reset trees sized and port registers balanced in the tree stage; flow step 5162 s; sign-off before repair 35.32 mW and port skew 0.808 ns; reports lost with the machine,-0.406,,-0.073,,,,r28_tree_stage_sizing.rst
 r30,8127afd,2,make signoff from scratch with the first round's port step; SIGNOFF FAIL: setup in filter lane 0 (third round's sizing lost in legalisation and routing); clock-pin slew 228 ps at moved BIST pin registers; abstract obstruction one track wider; port skew 0.358 ns met; 35.698 mW,-0.2015,-0.5601,0.087,0,0,976191,r30_make_signoff.rst
+r31,d0e85db,2,release run v1.1: make signoff from scratch (17 of 17 steps; SIGNOFF OPEN on the record row only) then --record and --release on the same database: SIGNOFF PASS 31 passed; 35.763 mW,0.027,0.00,0.086,0,0,977283,r31_release.rst
+r32,599eb11,2,make signoff with a hold repair after the second round's clock-pin buffers; stopped in its flow step once run 31 passed with hold +0.092 ns at those registers; the repair was reverted,,,,,,,r31_release.rst
