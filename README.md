@@ -16,69 +16,68 @@ with their two position tables the centre and south-east, and the fit register f
 north-east, below the candidate and readout pins on the north edge. The ADC rows enter on the south edge.
 Black marks buffers that the flow added at the top level.
 
-**Status: release 1.0 is signed off; release 1.1 (workload power at most 56 mW) is in work and not signed
-off.** Run 25 (runs/r25_release.rst) ran `make signoff` once on a clean checkout of commit 8ed8302, built
-from scratch with nothing reused. It gave SIGNOFF PASS for `tpp` in both modes (30 checks passed, the record
-check and the die-area goal among them, none open) and every project check passed. `tpp` is the only level,
-so the command's timing is the flat timing of the block. Setup is met by +0.070 ns at the slow corner and hold
-by +0.056 ns at the fast corner. `signoff run --release` on the same database also gave SIGNOFF PASS.
+**Status: release 1.1 is signed off.** Run 31 (runs/r31_release.rst) ran `make signoff` once on a clean
+checkout of commit d0e85db, built from scratch. All 17 of its steps passed, and its sign-off step gave
+SIGNOFF OPEN with one open item, the pending row that release 1.1 moves the recorded figures. `signoff run
+--record` on the same database renewed runs/signoff.csv, the row was removed (signoff/pending is empty), and
+`signoff run --release` on the same database gave SIGNOFF PASS for `tpp` in both modes: 31 checks passed,
+the record check, the die-area goal, the 56 mW power goal and the rebuilt abstract and pin order among
+them, none open. `tpp` is the only level, so the command's timing is the flat timing of the block. The
+workload power at the typical corner is 35.763 mW (release 1.0: 74.58 mW). Setup is met by +0.027 ns at the
+slow corner and hold by +0.086 ns at the fast corner.
 
 | Release | Commit | Run |
 |---|---|---|
 | 1.0 | 8ed8302 | r25 |
+| 1.1 | d0e85db | r31 |
 
-Release 1.1 adds clock gates on the registers that only hold (configuration registers and tables, BIST pin
-registers, the ADC row, SRAM read captures, readout FIFO) and a clock tree with smaller cells and no latency
-balancing, with function, pins and outline unchanged. The bench is unchanged and passes. Run 27
-(runs/r27_routed_base.rst) is its first `make signoff`, on a clean checkout of c03937d. Its flow step gave a
-routed database with no routing violations, and sign-off's workload power on it is 34.38 mW before any
-repair round (release 1.0's routed database: 74.01 mW; the goal in signoff/tpp.toml: at most 56 mW). The
-run was stopped in its first repair round, so no repaired database of release 1.1 has been signed off, and
-the figures below are still release 1.0's. Besides the misses that the repair rounds are there for, that
-sign-off run found one that they do not mend: port skew at the slow corner is 0.864 ns against 0.5
-(signoff/pending). The port registers on the free tree arrive early against the mean latency, which the
-registers behind gated trees pull late. flow/port_balance.tcl now puts buffer chains in front of the early
-port registers after the tree. In a trial of the tree stage on run 27's placement it brought the worst from
-0.984 to 0.329 ns in the stage's own timing, and global route then had no overflow and setup +0.015 ns, once
-the tree's non-default rules were taken off (they stopped the router with GRT-0183). It has not yet been
-routed in detail or signed off.
+Release 1.1 keeps release 1.0's function, pins and outline, and takes 52% less power. It adds clock gates on
+the registers that only hold (configuration registers and tables, BIST pin registers, the ADC row, SRAM
+read captures, readout FIFO), a clock tree with smaller cells and no latency balancing, port registers
+balanced against the mean clock latency (in the tree stage and the first repair round), reset trees sized
+before routing, and useful skew at the last setup misses in the third repair round. The bench and its
+vectors are release 1.0's, locked, and pass; the committed LEF abstract and pin order of release 1.0
+(views/) equal the built ones. Runs 27, 28 and 30 (runs/r27_routed_base.rst, runs/r28_tree_stage_sizing.rst,
+runs/r30_make_signoff.rst) found the misses on the way: port skew, then setup in filter lane 0, clock-pin
+slew at moved port registers and an abstract obstruction one track wider than release 1.0's.
 
 `make signoff` runs the flow and three post-route repair rounds: `make eco` from sign-off's own extraction,
-`make eco2` (gate sizing and pin swaps) and `make eco3` (sizing of the cells that a query picks from the
-worst paths on sign-off's extraction), then builds the hand-off views and runs the sign-off. Run 25 repeated run 24
-(runs/r24_make_signoff.rst) stage for stage: the same netlist after every round, the same figures, and the
-same GDS apart from its date fields.
+`make eco2` (gate sizing, pin swaps and buffers beside slow clock pins) and `make eco3` (useful skew at
+registers still below the setup margin, then sizing of the cells that a query picks from the worst paths on
+sign-off's extraction), then builds the hand-off views and runs the sign-off and the project's checks.
+Release 1.0's record (run 25) showed the command repeats stage for stage from a clean checkout.
 
 ## Targets
 
-Figures come from run 25, the release run (runs/r25_release.rst: `make signoff` from scratch at 8ed8302,
-tag `v1.0`) unless another run is named. Run 24 gave the same figures.
+Figures come from run 31, the release run of 1.1 (runs/r31_release.rst: `make signoff` from scratch at
+d0e85db, then `--record` and `--release` on the same database), unless another run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.070 ns (u_event_buffer/read_buffer[0] to fifo[8]); typical +1.360 ns, fast +2.006 ns | r25 |
-| hold, every corner | 0 | slow +0.312 ns, typical +0.127 ns, fast +0.056 ns (u_bist/sram_din[31] to EB3's A_BIST_DIN[31]) | r25 |
-| recovery, removal | 0 | recovery +2.002 ns, removal +0.330 ns at worst | r25 |
-| APB clock, scan shift | 25 ns, 40 ns | met; shift mode at the slow corner: setup +3.500 ns, recovery +2.464 ns | r25 |
-| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.562 ns at worst, output hold +0.203 ns) | r25 |
-| port skew | 0.5 ns | 0.382 ns at the slow corner (u_bist/bist_dout[43]) | r25 |
-| clock-pin slew, typical | 150 ps | 92.6 ps | r25 |
-| slew, capacitance, fanout | Liberty's, 8 | none over at any corner | r25 |
-| antenna | kit's rules | none over | r25 |
-| DRC, LVS | clean | DRC main rules clean (590 rules; extra rules not run); LVS clean, 196,262 instances | r25 |
-| static IR drop | 3% per rail | VDD 10.6 mV (0.886%), VSS 4.0 mV (0.337%), fed from an assumed chip grid at 200 um | r25 |
-| outline | about 2:1, die at most 2,081,000 um2 | die 2,029.28 x 1,025.48 um (2,080,986 um2), core 2,009.28 x 1,005.48 um | r25 |
-| starting utilization | 56% | 56.18% of the frozen core at RTL freeze; 56.59% for this netlist at floorplan, 72.07% after routing and repair | r18; r25 |
-| row interval | at most 12 cycles | 12 | r25 |
-| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r25 |
-| cells | about 33,000 (estimate) | 45,223 logic cells after synthesis with FILTER_LANES = 2 (48,554 with buffers; 52,839 with 3 lanes in r01), 58,570 placed | r25 |
-| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 1.0: 74.58 mW at sign-off; release 1.1: 34.38 mW at sign-off on the routed database before repair | r25; r27 |
-| clk insertion delay | none set | 1.70 to 2.53 ns at the slow corner, mean 2.07 ns; 0.77 to 1.21 ns at the fast | r25 |
-| global-route overflow | none | 0; detailed routing 0 violations | r25 |
+| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.027 ns (u_config/cfg_ped[147] to filter lane 0's ped_sample[7]); typical +1.274 ns, fast +1.932 ns | r31 |
+| hold, every corner | 0 | slow +0.269 ns, typical +0.147 ns, fast +0.086 ns (u_cluster/hit0_left[6] to u_hit_lane0/g_queue[3].behind[10]) | r31 |
+| recovery, removal | 0 | recovery +3.328 ns, removal +0.185 ns at worst | r31 |
+| APB clock, scan shift | 25 ns, 40 ns | met; shift mode at the slow corner: setup +2.743 ns, recovery +3.628 ns | r31 |
+| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.431 ns at worst, output hold +0.160 ns) | r31 |
+| port skew | 0.5 ns | 0.382 ns at the slow corner (u_bist/sram_din[41]); 0.225 ns typical, 0.182 ns fast | r31 |
+| clock-pin slew, typical | 150 ps | 115.8 ps (u_event_buffer/fifo[235]) | r31 |
+| slew, capacitance, fanout | Liberty's, 8 | none over at any corner | r31 |
+| antenna | kit's rules | none over | r31 |
+| DRC, LVS | clean | DRC main rules clean (590 rules; extra rules not run); LVS clean, 206,170 instances | r31 |
+| static IR drop | 3% per rail | VDD 2.4 mV (0.200%), VSS 9.14 mV (0.761%), fed from an assumed chip grid at 200 um | r31 |
+| outline | about 2:1, die at most 2,081,000 um2 | die 2,029.28 x 1,025.48 um (2,080,986 um2), core 2,009.28 x 1,005.48 um, unchanged from 1.0 | r31 |
+| pins and abstract | release 1.0's | views/tpp.lef and views/tpp_pins.csv equal the built views | r31 |
+| starting utilization | 56% | 56.18% of the frozen core at RTL freeze; 54.95% for release 1.1's netlist at floorplan, 69.89% after routing and repair | r18; r31 |
+| row interval | at most 12 cycles | 12 | r31 |
+| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r31 |
+| cells | about 33,000 (estimate) | 45,739 cells after synthesis with FILTER_LANES = 2 (42,751 logic cells; 52,839 with 3 lanes in r01); 56,380 cells placed in the final database | r31 |
+| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 35.763 mW (release 1.0: 74.58 mW, r25) | r31 |
+| clk insertion delay | none set | registers 1.48 to 3.15 ns at the slow corner (free branches mean 1.74 ns, behind gates 2.78 ns); 0.60 to 1.29 ns at the fast | r31 |
+| global-route overflow | none | 0; detailed routing 0 violations | r31 |
 
-Coverage over all runs of the bench: 99.4% of lines and 98.0% of branches. Mutants: 27 of 30, 18 of 20 in
+Coverage over all runs of the bench: 99.45% of lines and 98.09% of branches. Mutants: 27 of 30, 18 of 20 in
 control logic; the five survivors change no output for any legal input (runs/r13_post_route_repair.rst).
-The cell count is 37% over the 33,000 estimate with two filter lanes, the smaller of the two settings;
+The cell count is 39% over the 33,000 estimate with two filter lanes, the smaller of the two settings;
 nothing was padded or cut (runs/r01_synthesis.rst).
 
 ## Checks not run or not passed
@@ -94,37 +93,39 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 
 ## Known weaknesses
 
-- Release 1.1 is not signed off. Run 27 routed it and read it at sign-off before repair: setup -0.542 ns at
-  the slow corner in filter lane 0, hold -0.061 ns at an SRAM's BIST data input, one capacitance pin, 5
-  clock pins over the slew limit, and port skew 0.864 ns (runs/r27_routed_base.rst). The repair rounds were
-  not completed, so their effect on release 1.1 is unseen.
-- Port skew: the fix after the tree (flow/port_balance.tcl, 251 buf_2 in chains in the trial) is judged at
-  the tree and at global route only. The clock nets now route at the default width and spacing, since the
-  tree builder's non-default rules stopped the global router with the chains in place; their coupling at
-  sign-off is unseen. Its port-register search follows the logic from the ports in the database and agrees with sign-off's
-  list for most registers, but not for the clock gates that sign-off also counts.
-- `make signoff` no longer fits a working session. Run 27's flow step took 3 h 10 min, and the first repair
-  round routes 8,156 nets again (release 1.0: 2,927), most of them moved by the sizing of 1,311 reset-tree
-  buffers; its detailed routing took about four hours beside another run.
-- Without latency balancing, registers behind a clock gate with a tree of its own are clocked up to 1.4 ns
-  after the free registers (run 26's tree), and the repair puts hold delay on the paths into them.
+- The margins are thin: setup +0.027 ns at the slow corner, at a `ped_sample` register of filter lane 0,
+  after twenty stages of logic from `lin_select`, and hold +0.086 ns at the fast corner. Without latency
+  balancing the free-running registers are clocked up to 1.2 ns apart, and this path's capture clock came
+  0.13 ns early (runs/r30_make_signoff.rst). The third round delays the clock of such a register by a chain
+  of buf_2 (five in run 31); sizing on that path had bought less after routing than the round's own timing
+  promised, because the larger cells were legalised and their nets routed longer. The round's sizing still
+  takes no account of that.
+- Registers behind a clock gate with a tree of their own are clocked up to 1.4 ns after the free registers
+  (mean 2.78 ns against 1.74 ns at the slow corner in run 31), and the repairs put hold delay on the paths
+  into them (1,659 hold buffers, 0.74 mW).
+- Port skew rests on two steps: buf_2 chains after the tree (flow/port_balance.tcl), whose port-register
+  search leaves out the scan ports, and the first round's port step (flow/eco_ports.tcl), which counts them
+  and moves the registers still over 0.35 ns. That step times a moved register on its old wire until
+  routing; the second round's clock-pin buffers mend the slew that this left (228 ps in run 30, 115.8 ps at
+  worst in run 31).
+- The second round's clock-pin buffers are not followed by a hold repair. In run 31 that round read
+  -0.011 ns at two event-buffer FIFO registers' scan inputs after their buffer; sign-off reads +0.092 ns.
+- The clock nets route at the default width and spacing, since the tree builder's non-default rules
+  stopped the global router with the port chains in place (GRT-0183).
 - Some clock-tree nets run round the event-buffer column: the tree builder counts wire straight across the
-  SRAMs, and the router goes round them. The repair round only puts a buffer beside each clock pin slower
-  than 120 ps at the typical corner (one in run 25).
-- `make eco3` now finds its cells by query from the worst paths in its own timing on sign-off's extraction
-  (at most 40 swaps; flow/eco_lib.tcl, `eco_resize_from_paths`). It has been run once, on release 1.0's
-  rebuilt routed database: 40 swaps took the round's worst setup from -1.536 to -0.302 ns. The routing of its
-  changes and a sign-off run after it had not been seen at this commit. The downsizing pass
-  (`ECO_DOWNSIZE=1`) is off and has not been run. A swap is refused when the slew and capacitance
-  violations on the cell's own nets grow in number, so a swap that only worsens one already there passes.
-- The second round's own slack on the paths it touches rests partly on the resizer's Steiner estimate: in
-  run 24 it read +0.112 ns at a gate enable that the routed wires kept at -0.021 ns
-  (runs/r25_release.rst). Only the sign-off run after a round decides.
+  SRAMs, and the router goes round them; the rounds only put a buffer beside each clock pin slower than
+  120 ps at the typical corner.
+- The abstract's obstruction ends at x = 2,021.425 um, as in release 1.0, and routing is blocked east of
+  it; the 7.855 um strip to the east edge is left to the chip (doc/integration.rst).
+- `make eco3`'s query refuses a swap when the slew and capacitance violations on the cell's own nets grow in
+  number, so a swap that only worsens one already there passes. The downsizing pass (`ECO_DOWNSIZE=1`) is
+  off and has not been run.
+- The second round's own slack on the paths it touches rests partly on the resizer's Steiner estimate
+  (run 24: +0.112 ns in the round, -0.021 ns routed). Only the sign-off run after a round decides.
 - With `ECO_TREES=1`, which `make signoff` does not use, the nets that the tree steps change would be timed
   with no wire in the round (doc/floorplan.rst, Post-route repair).
 - The Liberty models hold for a 100 ps input edge only; their arcs have no transition axis.
-- The margins are thin: setup +0.070 ns at the slow corner and hold +0.056 ns at the fast corner, at an
-  SRAM's BIST data input.
+- Run 28's reports went with a replaced machine; its record keeps the figures only.
 
 ## Using it
 
@@ -147,8 +148,9 @@ and `make eco3`, doc/floorplan.rst), then the hand-off views from a parasitics-o
 `signoff run signoff/tpp.toml` on the last round's database, which holds the built abstract and pin order to
 views/, then the power breakdown and the project's own checks, with one line per step (scripts/signoff.sh). The flow and the repair rounds run
 at 12 threads and the sign-off run at 8 jobs; the thread counts are pinned because the router's result
-follows them. In run 25 the flow took 153 minutes (detailed routing 127), the three rounds 44, 19 and 19,
-the sign-off run 14 and the project's own checks 11, 4 h 20 min in all. The sign-off
+follows them. In run 30, alone on a 15-core machine, the flow took 31 minutes (detailed routing 20), the
+three rounds 21, 12 and 9, the views 3, the sign-off run 9 and the project's own checks 4, 89 minutes in
+all; run 31, which shared the machine for part of its time, took 100 minutes. The sign-off
 configuration leaves out the kit's extra DRC rules (`extra_rules = false`): run on one core, their first
 part had not ended after 78 minutes in run 11.
 
