@@ -94,15 +94,19 @@ finish:
 # report and GDS of the eco variant
 # A second round on the repaired database (run 24's last setup misses): gate sizing and pin swaps alone, with
 # the Steiner estimate, since a second global-route estimate on a repaired database stops the resizer
-# (RSZ-0074, runs 14 and 17) and sizing makes no new net that would need guides.
+# (RSZ-0074, runs 14 and 17) and sizing makes no new net that would need guides. It also puts a buffer beside
+# each clock pin slower than ECO_CLOCK_SLEW on sign-off's extraction of the first round, which sees the wires
+# of the registers that the first round's port step moved (228 ps in run 30).
 eco2:
 	$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2 ECO_ESTIMATE=placement ECO_STEPS=setup \
 		ECO_TREES=0 ECO_PORT_SKEW= ECO_SETUP_MARGIN=0.05 SETUP_MOVE_SEQUENCE=sizeup,swap SKIP_LAST_GASP=1 \
 		SKIP_GATE_CLONING=1
 
-# A third round: sizing alone, of the cells that the query picks from the second round's worst paths. The
-# round reads sign-off's extraction of that database and a swap keeps every net's wires, so the query
-# times its swaps on what sign-off will read.
+# A third round: useful skew at the registers still below the setup margin (flow/eco_skew.tcl), then sizing
+# of the cells that the query picks from the second round's worst paths. The round reads sign-off's
+# extraction of that database and a swap keeps every net's wires, so the query times its swaps on what
+# sign-off will read; legalisation and routing of the larger cells can still take part of the gain back
+# (run 30).
 eco3:
 	$(MAKE) --no-print-directory eco ECO_FROM=eco2 ECO_VARIANT=eco3 ECO_ESTIMATE=placement ECO_STEPS= \
 		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_PORT_SKEW= ECO_RESIZE=query ECO_SKEW=0.15

@@ -17,9 +17,9 @@ Then, on the same database and in the same clone:
 - ``signoff run signoff/tpp.toml --release -D variant=eco3 -j 12 --out build/signoff/release`` (7 min 39 s)
   gave ``SIGNOFF PASS tpp: 31 passed; not applicable: frozen, levels, faults``.
 
-Release 1.1 is d0e85db with this run. The commits after it change documents and records only, apart from a
-repair step that was added and taken out again (599eb11, 7fec9b3; run 32 below), so the head builds the same
-design.
+Release 1.1 is d0e85db with this run. The commits after it change documents, records and comments in the
+Makefile only, apart from a repair step that was added and taken out again (599eb11, 7fec9b3; run 32
+below), so the head builds the same design.
 
 Report excerpt, the release run's verdict lines::
 
