@@ -92,7 +92,7 @@ finish:
 
 # one repair round on the routed database with extracted parasitics (flow/eco.tcl), then the flow's final
 # report and GDS of the eco variant
-# A second round on the repaired database (run 24's last setup misses): gate sizing and pin swaps alone, with
+# A second round on the repaired database (run 24's last setup misses): setup by gate sizing and pin swaps, with
 # the Steiner estimate, since a second global-route estimate on a repaired database stops the resizer
 # (RSZ-0074, runs 14 and 17) and sizing makes no new net that would need guides. It also puts a buffer beside
 # each clock pin slower than ECO_CLOCK_SLEW on sign-off's extraction of the first round, which sees the wires
