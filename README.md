@@ -110,6 +110,9 @@ nothing was padded or cut (runs/r01_synthesis.rst).
   worst in run 31).
 - The second round's clock-pin buffers are not followed by a hold repair. In run 31 that round read
   -0.011 ns at two event-buffer FIFO registers' scan inputs after their buffer; sign-off reads +0.092 ns.
+- The clock tree has smaller cells but not fewer: 2,267 clock-tree cells in run 31 (release 1.0: 1,908),
+  port delay chains and clock-pin buffers among them, against a floor of about 1,070 for 7,436 sinks at a
+  fanout of 8.
 - The clock nets route at the default width and spacing, since the tree builder's non-default rules
   stopped the global router with the port chains in place (GRT-0183).
 - Some clock-tree nets run round the event-buffer column: the tree builder counts wire straight across the
