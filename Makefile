@@ -231,7 +231,7 @@ power-sources: floorplan
 POWER_ODB ?= $(ECO_RESULTS)/6_final.odb
 POWER_SIGNOFF ?= build/signoff/tpp
 POWER_TSV = $(POWER_SIGNOFF)/power/instances.tsv
-POWER_OUT = $(WORK_HOME)/power
+POWER_OUT ?= $(WORK_HOME)/power
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py
 
 power-breakdown:
@@ -371,7 +371,7 @@ views-selftest:
 
 # scan shift through every chain of a netlist written from the database
 SCAN_ODB ?= $(ECO_RESULTS)/6_final.odb
-SCAN_SIM = build/scan-sim
+SCAN_SIM ?= build/scan-sim
 
 scan-sim:
 	mkdir -p $(SCAN_SIM)
@@ -393,3 +393,57 @@ four-state-selftest:
 # the flow to GDS, the project's own checks and the sign-off run, from a clean checkout
 signoff:
 	bash scripts/signoff.sh
+
+.PHONY: eco-sources eco-bench eco-synth eco-metal
+
+# Release 1.2's change of function is a patch on copies of rtl/ and tb/, so that rtl/, tb/ and the flow still
+# build the base. The copy's design.json names the patched files and adds the saturation test to the bench.
+ECO_SOURCES = build/eco/src
+ECO_PATCHES = eco/saturating_counters_rtl.patch eco/saturating_counters_tb.patch
+
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	python3 -c "import json; d = json.load(open('design.json')); \
+		d['files'] = ['$(ECO_SOURCES)/' + f for f in d['files']]; \
+		d['bench']['files'] = ['$(ECO_SOURCES)/' + f for f in d['bench']['files']]; \
+		d['bench']['plusargs'].append('+test=saturation'); \
+		json.dump(d, open('build/eco/design.json', 'w'), indent=2)"
+
+eco-bench: eco-sources
+	signoff run signoff/tpp_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco-bench
+
+# The new RTL's synthesis, for equivalence of the edited netlist (signoff/tpp_eco.toml, files.synth)
+ECO_WORK_HOME = $(CURDIR)/build/eco/flow
+ECO_VERILOG = $(addprefix $(CURDIR)/$(ECO_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+eco-synth:
+	for file in $(ECO_VERILOG); do test -f $$file || { echo "eco-synth: $$file is missing (make eco-sources)"; exit 1; }; done
+	rm -rf $(ECO_WORK_HOME)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK_HOME) \
+		FILTER_LANES=$(FILTER_LANES) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO_VERILOG)" synth
+	test -f $(ECO_WORK_HOME)/results/ihp-sg13g2/tpp/base/1_2_yosys.v
+
+# The metal-only ECO on the base's final database (flow/eco_metal.tcl, flow/eco_metal_route.tcl), written as
+# the metal variant, from which the flow's final report and GDS steps go on
+METAL_FROM ?= eco3
+METAL_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(METAL_FROM)
+METAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/metal
+
+eco-metal:
+	test -f $(METAL_SOURCE)/6_final.odb
+	rm -rf $(METAL_RESULTS) $(subst /results/,/logs/,$(METAL_RESULTS)) $(subst /results/,/reports/,$(METAL_RESULTS)) \
+		$(subst /results/,/objects/,$(METAL_RESULTS))
+	TPP_ECO_FROM=$(METAL_SOURCE) $(ORFS) FLOW_VARIANT=metal CORNERS="$(ECO_CORNERS)" \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal
+	test -f $(METAL_RESULTS)/6_0_eco_metal.odb
+	TPP_ECO_FROM=$(METAL_SOURCE) $(ORFS) FLOW_VARIANT=metal CORNERS="$(ECO_CORNERS)" \
+		run RUN_SCRIPT=$(CURDIR)/flow/eco_metal_route.tcl RUN_LOG_NAME_STEM=6_0_eco_metal_route
+	test -f $(METAL_RESULTS)/6_1_fill.odb
+	cp $(METAL_SOURCE)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
+	cp $(METAL_SOURCE)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=metal do-6_report
+	$(ORFS) FLOW_VARIANT=metal do-gds
+	test -f $(METAL_RESULTS)/6_final.gds

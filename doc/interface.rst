@@ -414,25 +414,25 @@ read-only register, completes with PSLVERR, has no effect and reads zero.
      - RO
      - 15:0
      - 0
-     - rows dropped by the 12-cycle rule, wrapping
+     - rows dropped by the 12-cycle rule, saturating at 0xFFFF (release 1.1 and its base: wrapping)
    * - 0x028
      - PRETRIG_IGNORED
      - RO
      - 15:0
      - 0
-     - pretriggers not taken, wrapping
+     - pretriggers not taken, saturating at 0xFFFF (release 1.1 and its base: wrapping)
    * - 0x02C
      - DECISION_IGNORED
      - RO
      - 15:0
      - 0
-     - accepts and clears with no undecided event, wrapping
+     - accepts and clears with no undecided event, saturating at 0xFFFF (release 1.1 and its base: wrapping)
    * - 0x030
      - EVENTS
      - RO
      - 15:0
      - 0
-     - events taken, which is the next event number
+     - events taken, which is the next event number, wrapping
    * - 0x080 + 4k
      - NL[k], k = 0 to 31
      - RW
@@ -453,7 +453,13 @@ read-only register, completes with PSLVERR, has no effect and reads zero.
      - position table word; a write goes to both copies, a read comes from POS0
 
 STATUS and the counters read the clk-domain values at the cycle of the access. The STATUS reset values are those
-seen once the clk domain has left reset. FIT_START + FIT_LEN_M1 beyond 63
+seen once the clk domain has left reset.
+
+OVERRUNS, PRETRIG_IGNORED and DECISION_IGNORED saturate at 0xFFFF in release 1.2. A counter at 0xFFFF stays there
+until the clk domain is reset, and DECISION_IGNORED, which can increase by two in one cycle, goes from 0xFFFE to
+0xFFFF. A read in the cycle in which a counter reaches 0xFFFF returns the value before that cycle's increment. EVENTS
+is the event number and keeps wrapping. In release 1.1 and in the base design of release 1.2 all four counters wrap
+at 16 bits. FIT_START + FIT_LEN_M1 beyond 63
 simply ends the window at bin 63. A charge window whose last bin is below its first bin is empty.
 
 Where requests meet

@@ -72,7 +72,7 @@ Row acceptance
 Channel *i* of a row occupies ``adc_row[10i+9:10i]``. Channels 0 and 1 come from the left neighbor chip, 2 to 19
 are this chip's, and 20 comes from the right neighbor. A row is accepted when ``adc_valid`` is high and at least 12
 cycles have passed since the last accepted row, so rows 12 cycles apart are all accepted. A row presented fewer
-than 12 cycles after the last accepted row is dropped, does not restart the count and increments OVERRUNS. This
+than 12 cycles after the last accepted row is dropped, does not restart the count and increments OVERRUNS, which saturates at 0xFFFF from release 1.2. This
 holds for any number of filter lanes. The first row after the clk domain leaves reset is always accepted.
 
 Each accepted row receives a tag: the in-event bit, the two low bits of the event number, and the time bin. The
@@ -233,7 +233,7 @@ is pending, no tagged sample is left in the pipeline and BIST is off. A taken pr
 - clears every register-file entry, and
 - starts acquisition.
 
-A pretrigger that is not taken is ignored and increments PRETRIG_IGNORED. It starts no event and receives no
+A pretrigger that is not taken is ignored and increments PRETRIG_IGNORED, which saturates at 0xFFFF from release 1.2. It starts no event and receives no
 decision. ``sb_taken`` is high for one cycle in cycle *t*\ +2 for each pretrigger presented in cycle *t* that is
 taken, and low otherwise. ``sb_busy`` is the registered inverse of the taking condition, so it lags the state by one
 cycle: a pretrigger presented while ``sb_busy`` has been low for two cycles, with no other pretrigger and no
@@ -254,6 +254,8 @@ acquisition. Only started events are in the queue, so the trigger source sends o
 pulse and none for an ignored pretrigger. A decision sent for an ignored pretrigger is applied to the oldest
 started event without a decision. A decision with no undecided event is ignored and increments DECISION_IGNORED. If both are high in the
 same cycle, the clear is applied and the accept is ignored and counted; with no undecided event both are counted.
+From release 1.2 DECISION_IGNORED saturates at 0xFFFF, so a count of two from 0xFFFE ends at 0xFFFF. Release 1.1
+wraps all three counters at 16 bits.
 
 - An accept marks the event for readout.
 - A clear removes the event from the queue and frees its buffer at once. A clear during acquisition aborts the

@@ -3,7 +3,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from tpp_model import (Config, Entry, EventQueue, TppModel, accepted_rows, candidate_words, candidates,
+from tpp_model import (Config, Entry, EventQueue, TppModel, accepted_rows, overrun_count, candidate_words, candidates,
                        crosstalk_row, entry_update, filter_row, filter_sample, find_hits, pack_entry, quotient,
                        ranks, readout_words, unpack_entry)
 
@@ -245,6 +245,26 @@ def test_ignored_pretrigger_gets_no_decision():
     events.cycle(accept=True)
     expect("second event cleared", ([event.number for event in events.queue], events.acquiring), ([0], None))
     expect("late accept ignored", events.decision_ignored, 1)
+
+
+def test_counter_saturation():
+    expect("overruns saturate", overrun_count(0x10005), 0xFFFF)
+    expect("release 1.1 overruns wrap", overrun_count(0x10005, saturating=False), 5)
+
+    events = EventQueue()
+    events.decision_ignored = 0xFFFE
+    events.cycle(accept=True, clear=True)
+    expect("two from 0xFFFE", events.decision_ignored, 0xFFFF)
+    events.cycle(accept=True)
+    expect("held at 0xFFFF", events.decision_ignored, 0xFFFF)
+    events.pretrig_ignored = 0xFFFF
+    events.cycle(pretrig=True, bist=True)
+    expect("pretriggers held at 0xFFFF", events.pretrig_ignored, 0xFFFF)
+
+    events = EventQueue(saturating=False)
+    events.decision_ignored = 0xFFFE
+    events.cycle(accept=True, clear=True)
+    expect("release 1.1 wraps", events.decision_ignored, 0)
 
 
 def test_registers():

@@ -264,6 +264,11 @@ def accepted_rows(valid_cycles):
     return accepted, dropped
 
 
+def overrun_count(dropped, saturating=True):
+    """OVERRUNS after the given number of dropped rows; release 1.1 wraps (saturating=False)."""
+    return min(dropped, 0xFFFF) if saturating else dropped & 0xFFFF
+
+
 def status_word(busy, free, queued, acquiring, list_pending, readout, bist):
     """STATUS register value."""
     return (int(busy) | (free & 0xF) << 1 | (queued & 0x7) << 5 | int(acquiring) << 8
@@ -344,13 +349,20 @@ class EventQueue:
     it decides the oldest started event that has none.
     """
 
-    def __init__(self):
+    def __init__(self, saturating=True):
+        self.saturating = saturating
         self.free = 0xF
         self.queue = []
         self.acquiring = None
         self.events = 0
         self.pretrig_ignored = 0
         self.decision_ignored = 0
+
+    def count(self, value, step):
+        """Release 1.2 counters saturate at 0xFFFF; saturating=False gives release 1.1's wrapping ones."""
+        if self.saturating:
+            return min(value + step, 0xFFFF)
+        return (value + step) & 0xFFFF
 
     def cycle(self, pretrig=False, accept=False, clear=False, drained=True, nbins_m1=63, bist=False):
         """Apply one cycle's sideband inputs; drained is no list pending and no tagged sample left.
@@ -359,12 +371,12 @@ class EventQueue:
         """
         take = pretrig and self.free != 0 and self.acquiring is None and drained and not bist
         if pretrig and not take:
-            self.pretrig_ignored = (self.pretrig_ignored + 1) & 0xFFFF
+            self.pretrig_ignored = self.count(self.pretrig_ignored, 1)
 
         # decision on the queue as it was before the pretrigger
         undecided = next((event for event in self.queue if not event.accepted), None)
         ignored = int(accept) + int(clear) if undecided is None else int(accept and clear)
-        self.decision_ignored = (self.decision_ignored + ignored) & 0xFFFF
+        self.decision_ignored = self.count(self.decision_ignored, ignored)
         if undecided is not None and clear:
             self.queue.remove(undecided)
             self.free |= 1 << undecided.buffer

@@ -1,91 +1,16 @@
-# the power sources come from the assumed chip TopMetal2 grid (scripts/power_sources.tcl)
-include = ["signoff/tpp.limits.toml", "signoff/tpp_power.toml"]
+# the power sources come from the assumed chip TopMetal2 grid (scripts/power_sources.tcl); the checks that the
+# base and its metal-only ECO share stand in signoff/tpp_common.toml
+include = ["signoff/tpp.limits.toml", "signoff/tpp_power.toml", "signoff/tpp_common.toml"]
 design = "$design"
-# about 55,000 cells on a 2 mm2 die: every tool gets three times its usual time
-patience = 3
 
 # the three-lane build is judged with -D design=build/design_lanes3.json (make bench-lanes3)
 [vars]
 design = "design.json"
 flow = "build/flow"
-# eco: the routed database after the post-route repair round (make eco); base: the flow's own 6_final
-variant = "eco"
+# eco3: the routed database after the three post-route repair rounds (make eco3); base: the flow's own 6_final
+variant = "eco3"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/tpp/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/tpp/$variant/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/tpp/$variant/6_final.gds"
-
-# The kit's extra rules run on one core; in run 11 their first part had not ended after 78 minutes, and
-# the run reached no verdict. A release of over 10,000 cells leaves them out; so does every run here.
-[decks]
-extra_rules = false
-
-# release 1.1: workload power at the typical corner, 25% under release 1.0's 74.58 mW (run 25)
-[[goal]]
-figure = "power_mw"
-max = 56.0
-
-# the abstract and pin order of release 1.0, which the chip floorplan has frozen (views/README.rst)
-[[rebuilt]]
-committed = "views/tpp.lef"
-built = "build/views/tpp.lef"
-
-[[rebuilt]]
-committed = "views/tpp_pins.csv"
-built = "build/views/tpp_pins.csv"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched after global placement into the scan ports that the RTL ties off"
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pwdata[30]", "pwdata[31]"]
-reason = "APB accesses are word aligned and no register is wider than 30 bits"
-
-# crossings between clk and pclk, and the reset releases
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.req", "u_config.ack"]
-reason = "the APB request and its acknowledge each cross through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata"]
-reason = "held from the request until the acknowledge returns, and taken in clk only on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config.ack_err", "u_config.ack_rdata"]
-reason = "held from the acknowledge until the next request, and taken in pclk only on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_rst_clk.stage1", "u_rst_clk.stage2", "u_rst_mon.stage1", "u_rst_mon.stage2"]
-modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through two-flop synchronizers in clk and pclk"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_rst_pclk.stage1", "u_rst_pclk.stage2"]
-modes = ["func"]
-reason = "presetn is asserted asynchronously and released through a two-flop synchronizer in pclk"

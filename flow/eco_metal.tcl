@@ -1,0 +1,309 @@
+# Release 1.2's metal-only ECO: OVERRUNS, PRETRIG_IGNORED and DECISION_IGNORED saturate at 0xFFFF. The
+# logic is built from the base's spare gates (flow/spares.tcl), chosen by query as the nearest free spare of
+# each kind, and only wires change: no instance is added, removed, moved or resized. The nets whose pins
+# change lose their wires and get new guides; every other net keeps its own guides, and
+# flow/eco_metal_route.tcl routes the changed nets in a session of its own.
+#
+# Run by `make eco-metal` through the flow's `run` target (FLOW_VARIANT=metal), with TPP_ECO_FROM naming
+# the base's final results folder.
+
+source [file dirname [info script]]/eco_lib.tcl
+
+set eco_dir $::env(RESULTS_DIR)
+eco_load $::env(TPP_ECO_FROM)/6_final.odb $::env(TPP_ECO_FROM)/6_final.sdc
+set block $::block
+set ::dbu [$block getDbUnitsPerMicron]
+
+# free spares by master
+set ::spares [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match spare_* $name] || [string match spare_*_tie* $name] } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set output {}
+  foreach it [$inst getITerms] {
+    if { [$it isOutputSignal] } {
+      set output $it
+    }
+  }
+  if { $output ne {} && [$output getNet] ne "NULL" } {
+    continue
+  }
+  dict lappend ::spares $master $inst
+}
+dict for {master list} $::spares {
+  puts "eco_metal: [llength $list] free $master"
+}
+
+proc location { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+proc centre { insts } {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [location $inst] ix iy
+    set x [expr { $x + $ix }]
+    set y [expr { $y + $iy }]
+  }
+  return [list [expr { $x / [llength $insts] }] [expr { $y / [llength $insts] }]]
+}
+
+# the nearest free spare of a master to a point (Manhattan distance), taken from the free list
+proc take_spare { master point } {
+  if { ![dict exists $::spares $master] || [llength [dict get $::spares $master]] == 0 } {
+    error "eco_metal: no free $master left"
+  }
+  lassign $point px py
+  set best {}
+  set best_distance {}
+  foreach inst [dict get $::spares $master] {
+    lassign [location $inst] x y
+    set distance [expr { abs($x - $px) + abs($y - $py) }]
+    if { $best eq {} || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set list [dict get $::spares $master]
+  set index [lsearch -exact $list $best]
+  dict set ::spares $master [lreplace $list $index $index]
+  lappend ::used $best
+  $best setDoNotTouch 0
+  puts [format "eco_metal: %s (%s) at %.1f um from its target" [$best getName] $master \
+    [expr { $best_distance / double($::dbu) }]]
+  return $best
+}
+
+# Moves a pin to a net. A spare's input leaves its tie net, whose wire then has to be routed again too.
+proc connect { inst pin net } {
+  set it [$inst findITerm $pin]
+  if { $it eq "NULL" } {
+    error "eco_metal: [$inst getName] has no pin $pin"
+  }
+  set old [$it getNet]
+  if { $old ne "NULL" } {
+    set touch [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $it disconnect
+    $old setDoNotTouch $touch
+    dict set ::changed [$old getName] 1
+  }
+  $it connect $net
+  dict set ::changed [$net getName] 1
+}
+
+proc new_net { name } {
+  set net [odb::dbNet_create $::block $name]
+  if { $net eq "NULL" } {
+    error "eco_metal: net $name exists already"
+  }
+  return $net
+}
+
+proc register_q { name } {
+  set inst [$::block findInst $name]
+  if { $inst eq "NULL" } {
+    error "eco_metal: no register $name"
+  }
+  set net [[$inst findITerm Q] getNet]
+  if { $net eq "NULL" } {
+    error "eco_metal: $name/Q drives no net"
+  }
+  return [list $inst $net]
+}
+
+# AND of the bits as NAND4s into a NOR4. Unused inputs keep their tie to 1.
+proc and_tree { prefix registers } {
+  set nands {}
+  for { set i 0 } { $i < [llength $registers] } { incr i 4 } {
+    set group [lrange $registers $i [expr { $i + 3 }]]
+    set insts {}
+    set nets {}
+    foreach name $group {
+      lassign [register_q $name] inst net
+      lappend insts $inst
+      lappend nets $net
+    }
+    set nand [take_spare sg13g2_nand4_1 [centre $insts]]
+    foreach pin {A B C D} net $nets {
+      if { $net ne {} } {
+        connect $nand $pin $net
+      }
+    }
+    set y [new_net ${prefix}_nand[expr { $i / 4 }]]
+    connect $nand Y $y
+    lappend nands $nand $y
+  }
+  set nand_insts {}
+  foreach {inst net} $nands {
+    lappend nand_insts $inst
+  }
+  set nor [take_spare sg13g2_nor4_1 [centre $nand_insts]]
+  foreach pin {A B C D} {inst net} $nands {
+    if { $net eq {} } {
+      # a NOR4 input left over is tied low already
+      continue
+    }
+    connect $nor $pin $net
+  }
+  set out [new_net ${prefix}]
+  connect $nor Y $out
+  return [list $nor $out]
+}
+
+# Closes a counter's clock gate once it is full: GATE = enable AND NOT full.
+proc close_gate { counter gate_name full_inst full_net } {
+  set gate [$::block findInst $gate_name]
+  if { $gate eq "NULL" } {
+    error "eco_metal: no clock gate $gate_name"
+  }
+  set enable [[$gate findITerm GATE] getNet]
+  set point [centre [list $gate $full_inst]]
+  set nor2b [take_spare sg13g2_nor2b_1 $point]
+  connect $nor2b A $full_net
+  connect $nor2b B_N $enable
+  set gated [new_net eco_${counter}_enable]
+  connect $nor2b Y $gated
+  connect $gate GATE $gated
+}
+
+proc count_registers { name } {
+  set list {}
+  for { set bit 0 } { $bit < 16 } { incr bit } {
+    lappend list "u_config/${name}\\\[$bit\\\]\$_DFF_PN0_"
+  }
+  return $list
+}
+
+set ::used {}
+set ::changed [dict create]
+set keys_before [eco_net_keys]
+set guides_before [eco_save_guides]
+set placement_before [dict create]
+foreach inst [$block getInsts] {
+  dict set placement_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Global route of every net for the router's usage, then the edits inside the incremental window, as in
+# flow/eco.tcl. Fillers stay, since they are part of the base layers.
+source_env_var_if_exists FASTROUTE_TCL
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.05
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_metal_congestion_before.rpt
+log_cmd global_route -start_incremental
+
+# OVERRUNS and PRETRIG_IGNORED: full when all 16 bits are set
+foreach {counter gate} {overruns u_overrun_gate pretrig_ignored_count u_pretrig_gate} {
+  lassign [and_tree eco_${counter}_full [count_registers $counter]] full_inst full_net
+  close_gate $counter u_config/$gate/u_cell $full_inst $full_net
+}
+
+# DECISION_IGNORED: near when bits 15 to 1 are set, full when bit 0 is set as well. Near 0xFFFE the step
+# is at most one: the adder's inputs become {0, d1 | d0} there, d1' = d1 AND NOT near and
+# d0' = d0 OR (d1 AND near). The clock gate's own enable (d1 | d0) is unchanged by that.
+set registers [count_registers decision_ignored_count]
+lassign [and_tree eco_decision_ignored_near [lrange $registers 1 15]] near_inst near_net
+lassign [register_q [lindex $registers 0]] bit0_inst bit0_net
+set and2 [take_spare sg13g2_and2_1 [centre [list $near_inst $bit0_inst]]]
+connect $and2 A $near_net
+connect $and2 B $bit0_net
+set full_net [new_net eco_decision_ignored_full]
+connect $and2 X $full_net
+close_gate decision_ignored_count u_config/u_decision_gate/u_cell $and2 $full_net
+
+# The step's loads are every pin of u_config on decision_ignored[0] and [1]. The sequencer's own use of
+# bit 1 stays on the old net.
+foreach bit {0 1} {
+  set net [$block findNet "decision_ignored\\\[$bit\\\]"]
+  if { $net eq "NULL" } {
+    error "eco_metal: no net decision_ignored\[$bit\]"
+  }
+  set step($bit) $net
+  set loads($bit) {}
+  foreach it [$net getITerms] {
+    if { [$it isInputSignal] && [string match u_config/* [[$it getInst] getName]] } {
+      lappend loads($bit) $it
+    }
+  }
+  if { [llength $loads($bit)] == 0 } {
+    error "eco_metal: decision_ignored\[$bit\] has no load in u_config"
+  }
+}
+set step_point [centre [concat [list $near_inst] [lmap it $loads(0) { $it getInst }]]]
+set nor2b [take_spare sg13g2_nor2b_1 $step_point]
+connect $nor2b A $near_net
+connect $nor2b B_N $step(1)
+set step1 [new_net eco_decision_step1]
+connect $nor2b Y $step1
+set a21o [take_spare sg13g2_a21o_1 $step_point]
+connect $a21o A1 $step(1)
+connect $a21o A2 $near_net
+connect $a21o B1 $step(0)
+set step0 [new_net eco_decision_step0]
+connect $a21o X $step0
+foreach bit {0 1} net [list $step0 $step1] {
+  foreach it $loads($bit) {
+    connect [$it getInst] [[$it getMTerm] getName] $net
+  }
+}
+
+puts "eco_metal: [llength $::used] spares used"
+
+# nothing placed, moved or resized
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { ![dict exists $placement_before $name] || [dict get $placement_before $name] ne $now } {
+    error "eco_metal: instance $name changed"
+  }
+}
+if { [dict size $placement_before] != [llength [$block getInsts]] } {
+  error "eco_metal: the instance count changed"
+}
+
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_metal_congestion.rpt
+
+set keys_after [eco_net_keys]
+set reroute [dict create]
+dict for {name key} $keys_after {
+  if { [dict exists $keys_before $name] && [dict get $keys_before $name] eq $key } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { [llength [$net getGuides]] == 0 && [llength [$net getITerms]] > 1 } {
+    error "eco_metal: changed net $name has no guides"
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  dict set reroute $name 1
+}
+puts "eco_metal: [dict size $reroute] nets to route: [lsort [dict keys $reroute]]"
+
+set restored 0
+dict for {name key} $keys_after {
+  if { [dict exists $reroute $name] || ![dict exists $guides_before $name] } {
+    continue
+  }
+  eco_restore_guides [$block findNet $name] [dict get $guides_before $name]
+  incr restored
+}
+puts "eco_metal: guides of $restored nets restored"
+
+# the list of spares used, for the run record and the spare map
+set f [open $eco_dir/eco_metal_spares.txt w]
+foreach inst $::used {
+  lassign [location $inst] x y
+  puts $f [format "%s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [expr { $x / $::dbu }] [expr { $y / $::dbu }]]
+}
+close $f
+
+write_db $eco_dir/6_0_eco_metal.odb
