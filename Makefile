@@ -394,7 +394,7 @@ four-state-selftest:
 signoff:
 	bash scripts/signoff.sh
 
-.PHONY: eco-sources eco-bench eco-synth eco-metal
+.PHONY: eco-sources eco-bench eco-synth eco-metal spare-map density-report
 
 # Release 1.2's change of function is a patch on copies of rtl/ and tb/, so that rtl/, tb/ and the flow still
 # build the base. The copy's design.json names the patched files and adds the saturation test to the bench.
@@ -447,3 +447,25 @@ eco-metal:
 	$(ORFS) FLOW_VARIANT=metal do-6_report
 	$(ORFS) FLOW_VARIANT=metal do-gds
 	test -f $(METAL_RESULTS)/6_final.gds
+
+# doc/spare_map.rst from a final database; SPARE_RUN names the run that built it
+SPARE_ODB ?= $(METAL_RESULTS)/6_final.odb
+SPARE_RUN ?=
+
+spare-map:
+	test -n "$(SPARE_RUN)" || { echo "spare-map: set SPARE_RUN to the run that built $(SPARE_ODB)"; exit 1; }
+	TPP_ODB=$(SPARE_ODB) TPP_OUT=doc/spare_map.rst TPP_RUN="$(SPARE_RUN)" $(OPENROAD) scripts/spare_map.tcl
+
+# the kit's density rules on the block alone, as a report for the chip's fill (doc/integration.rst, Fill);
+# the block carries no fill, so the deck's minimum densities fail here by design
+DENSITY_GDS ?= $(METAL_RESULTS)/6_final.gds
+DENSITY_OUT = build/density
+
+density-report:
+	rm -rf $(DENSITY_OUT)
+	mkdir -p $(DENSITY_OUT)
+	-python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(DENSITY_GDS)) --topcell=tpp \
+		--density_only --density_thr=1 --run_dir=$(abspath $(DENSITY_OUT)) > $(DENSITY_OUT)/run.log 2>&1
+	grep -h "Density % =" $(DENSITY_OUT)/*_density.log | sed 's/^.*: //' > $(DENSITY_OUT)/densities.txt
+	test $$(wc -l < $(DENSITY_OUT)/densities.txt) -ge 9 || { echo "density-report: no density table"; exit 1; }
+	cat $(DENSITY_OUT)/densities.txt

@@ -12,7 +12,12 @@ tree built with them, were worked through the same cases again (each reset alone
 crossing, BIST entry and exit, scan shift with the gates closed, the first cycle after each reset), and DR-25
 to DR-31 record them. The clock changes of the repair rounds for release 1.1 (port registers moved on the
 clock tree, useful skew at the last setup misses, buffers beside slow clock pins) were worked through the
-scan-shift, reset and first-cycle cases too, and DR-32 and DR-33 record them. Each finding below was worked as a concrete failing case, the plan was changed, and
+scan-shift, reset and first-cycle cases too, and DR-32 and DR-33 record them. Release 1.2's saturating
+counters, made by a metal-only ECO on spare gates, were worked through the same cases (a counter read in the
+cycle that it saturates, an increment in the same cycle as a read, each reset alone in mid-count, scan shift
+with the counters' gates closed, the first cycle after each reset, a used spare left with a tie on one input),
+and DR-34 to DR-39 record them. The plan of release 1.2 was reviewed before work began, and DR-40 to DR-43
+record its findings. Each finding below was worked as a concrete failing case, the plan was changed, and
 the test or run named in the last column covers it. Where a case holds, the fix column says that none is needed.
 A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded in ``runs/``.
 
@@ -327,3 +332,87 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
        0.47 ns or more at the fast corner in run 30), and they stand within 50 um of their pins.
      - sign-off port skew, clock-pin slew and hold at every corner; scan shift simulation of the final
        netlist; runs 30 and 31
+   * - DR-34
+     - A counter read in the cycle that it saturates. If the full flag came from a register, OVERRUNS at 0xFFFF
+       would still take the increment of the next cycle and read 0x0000, and a read in that cycle would show
+       the wrapped value.
+     - high
+     - The full flag is the AND of the counter's own 16 bits and closes its clock gate in the cycle that the
+       counter holds 0xFFFF. A read in the cycle of the last increment returns the value before it (0xFFFE), and
+       every later read returns 0xFFFF (:doc:`interface`). The ECO builds the flag from four NAND4 and a NOR4
+       into a NOR2B ahead of the gate's enable pin.
+     - bench run ``saturation`` (reads placed in the very cycle of the last increment of each counter, on RTL
+       and on the ECO's final netlist); equivalence of the edited netlist with the new RTL (run 34)
+   * - DR-35
+     - An increment in the same cycle as a read. The read samples the counter at a fixed clk cycle after the
+       access is posted; if the counter were cleared on read, that cycle's increment would be lost.
+     - low
+     - None needed. The counters are not cleared on read, so an increment in the read's cycle shows in the next
+       read. The saturating step changes nothing here.
+     - bench run ``saturation`` (a single increment moved one cycle later per read until the read no longer
+       sees it, for each counter below saturation), bench run ``apb``
+   * - DR-36
+     - Each reset alone in mid-count. With the gate held closed at 0xFFFF and a reset taken through the gated
+       clock, rst_n would leave a full counter at 0xFFFF; presetn alone must not touch the clk-domain counters.
+     - high
+     - The counters' reset is asynchronous (``RESET_B``) and does not pass the gate. presetn resets only the
+       APB side, and a read cut short by it returns nothing.
+     - bench run ``saturation`` (rst_n with all three counters at 0xFFFF, two presetn pulses while they count
+       and while they are full), bench run ``resets``
+   * - DR-37
+     - Scan shift with the counters' gates closed. A full counter holds its gate's enable at 0, and its 16
+       registers sit on a clk chain; if the full flag also blocked the gate's test enable, the chain would stop
+       at them.
+     - high
+     - The ECO gates only the ``GATE`` pin. ``SCE`` stays on ``scan_en``, which opens every gate in shift.
+     - scan shift simulation through all eight chains of the ECO's final netlist (``make scan-sim``, step
+       eco-scan-shift of ``make signoff``); sign-off timing in the shift mode (run 34)
+   * - DR-38
+     - The first cycle after each reset. After rst_n the counters are 0 and the full flags low, so the gates
+       follow their old enables; a row, a pretrigger or a decision in the first cycle after release must
+       count, and one in the cycle of the release edge must not.
+     - medium
+     - None needed. The enable still holds its ``~rst_n`` term, which keeps the gates open while the clk
+       domain is in reset, and the saturating term only closes a gate at 0xFFFF.
+     - bench run ``saturation`` (rows and decisions at the release edge and from the first cycle after it,
+       counted exactly); four-state simulation (``make four-state``)
+   * - DR-39
+     - A spare used with a tie on one input. The ECO's fourth NAND4 of DECISION_IGNORED's near flag reads three
+       bits and keeps its ``D`` on the cluster's tie-high net; the ECO takes other pins off that net and
+       routes it again. A tie net left open, or a pin left on no net, would read 0 and hold the flag low.
+     - high
+     - The ECO routes every net whose pins changed, tie nets included, and stops if any net is left unrouted.
+       An undriven input reads 0 in equivalence, so a lost tie fails there.
+     - equivalence of the edited netlist with the new RTL; sign-off LVS and routing checks (run 34)
+   * - DR-40
+     - The change made by editing rtl/ in place. ``make`` would then rebuild a base with the new function and its
+       own placement, and the ECO would have no frozen database to start from.
+     - high
+     - rtl/, tb/ and the base's scripts are unchanged. The change is eco/saturating_counters_rtl.patch, which
+       ``make eco-sources`` applies to a copy in build/eco/src, and ``make eco-synth`` synthesises the copy
+       for the ECO's ``files.synth``.
+     - ``make signoff`` builds and signs off the base from rtl/ (run 33) and the ECO from the patched copy
+       (run 34)
+   * - DR-41
+     - The saturation test in a bench of its own. The locked bench cannot change, and sign-off runs only the
+       design's bench, so a separate bench would never run at a release.
+     - high
+     - eco/saturating_counters_tb.patch adds ``+test=saturation`` to a copy of the locked bench, and the ECO's
+       design.json adds that run to the bench's list, so the ECO's sign-off runs it on RTL and on its final
+       netlist. The locked bench stays unchanged and passes on the base.
+     - ECO sign-off bench (run 34); CI (``make eco-bench``); base sign-off bench (run 33)
+   * - DR-42
+     - A project script as the check that the change is metal-only. It would be the project's own copy of a
+       check that sign-off makes.
+     - medium
+     - ``signoff/tpp_eco.toml`` has a ``[frozen]`` table whose start is the base's final database and which
+       keeps the base layers, pins, pin order and outline, and goals of zero cells added, removed, resized and
+       moved. flow/eco_metal.tcl also stops before routing if any instance changed.
+     - ECO sign-off, frozen check (run 34)
+   * - DR-43
+     - Spares set dont_touch before their supplies are connected. ``global_connect`` skips dont_touch instances,
+       so every spare would be left without VDD and VSS.
+     - high
+     - flow/spares.tcl runs ``global_connect`` first, stops if a spare has an open supply pin, and only then
+       sets the spares and their tie nets dont_touch.
+     - sign-off grid and LVS of the base (run 33)

@@ -163,6 +163,62 @@ left where global placement puts it, between the FIFO and the ro pins; a move un
 box (run 22). A placement guide that holds the compute path east of the column in the order of the data
 flow converges (run 21) but cost 1.1 ns after the tree, so the flow runs without it (run 22).
 
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare gates, so that a fix found after mask release can be made in the
+metal and via layers alone. Only combinational cells are spared. A spare flip-flop would sit outside the scan
+chains, and a dont_touch flop stops the tree builder. ``flow/spares.tcl`` places them after global placement
+and the first resize, ahead of detailed placement, which legalises them with the rest.
+
+Each cluster holds the parts of a small fix of the kind that a status or control register needs: a 16-bit
+compare (four NAND4 and a NOR4), a gated enable (NOR2B, AND2, OR2), a select (MUX2, AO21, AOI21, OAI21), a
+parity or toggle (XOR2), inversions, a buffer of each of two sizes for a long new wire, and two antenna diodes
+for the new wires. The mix per cluster is:
+
+==============  =====  ==============
+Cell            Count  Inputs tied to
+==============  =====  ==============
+inv_1           2      0
+buf_2           1      0
+buf_8           1      0
+nand2_1         2      1
+nand4_1         2      1
+and2_1          1      1
+nor2_1          2      0
+nor4_1          1      0
+or2_1           1      0
+nor2b_1         1      A 0, B_N 1
+a21oi_1         1      0
+a21o_1          1      0
+o21ai_1         1      A1, A2 0, B1 1
+xor2_1          1      0
+mux2_1          1      0
+antennanp       2      0
+==============  =====  ==============
+
+Every input is tied to the value that does not control its gate, so a spare used with fewer inputs than it has
+still works with the rest left on their ties. Each tie cell drives at most eight pins, the library's fanout
+limit, and every output is left open.
+
+The clusters are 40 by 16 um before legalisation, which spreads a cluster where the rows around its point are
+already full (clusters 1 and 24 span about 110 um in run 33). Candidate centres lie on a 50 um grid over the core, clear of the SRAM keep-outs
+with a 10 um halo, of the event-buffer column with its channels (SRAM pin space) and of every placement
+blockage. Registers outside the column are counted in 50 um bins, and a greedy cover picks the centre that
+serves the most bins still without a cluster within 200 um, until every bin is served. The reach sets the
+count. At 200 um a new wire to the farthest register and back is about 0.5 mm, which the slow corner crosses
+in a few tenths of a nanosecond against the 7.5 ns period, and the cover needs 29 clusters. In run 33 that
+gives 551 spare gates, 58 diodes and 174 tie cells, 1.0% of the 55,176 placed logic cells (1.7% of the
+synthesized netlist's cells). The farthest register outside the column is 248 um from a cluster, because the
+bins are counted at their centres. Registers inside the column are up to 565 um away, and are reached from
+the streets beside it. The greedy tail puts a few clusters 50 um apart (for example at x = 1885 and 1935 um,
+y = 236 um), which a cover with a spacing rule would spread further.
+
+The spares' supply pins are connected by ``global_connect`` before they are set dont_touch, because
+``global_connect`` skips dont_touch instances. The stage stops if any spare is left without a supply. The
+spare nets (the ties' outputs) are dont_touch too, so that repair leaves them alone. Their map, by cluster and
+with the cells that release 1.2's ECO used, is in :doc:`spare_map`.
+
 Post-route repair
 -----------------
 

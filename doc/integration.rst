@@ -273,6 +273,72 @@ Left to the chip
 - Balancing the chip's clock tree against the insertion delays above.
 - The chip's own IR drop, within what the block leaves.
 
+Spare cells and metal-only ECOs
+===============================
+
+From release 1.2 the base layers carry 551 spare gates and 58 antenna diodes in 29 clusters, with 174 tie
+cells, so that a fix after mask release needs new metal and via masks only. Their mix and placement are
+derived in :doc:`floorplan` (Spare cells), and :doc:`spare_map` lists every cluster with the spares that release
+1.2's ECO used. Every spare input sits on a tie cell and every spare output is open. The spares, their ties
+and the tie nets are dont_touch in the database, so repair leaves them alone.
+
+Release 1.2's saturating counters were made this way, and the same procedure serves a later fix:
+
+#. The RTL and bench change is a patch in eco/ that ``make eco-sources`` applies to copies of rtl/ and tb/
+   in build/eco/src, with a design.json naming the copies and any new bench run. rtl/, tb/ and the base's
+   scripts stay unchanged, so ``make`` still rebuilds the base. ``make eco-bench`` runs the patched bench on
+   the patched RTL, and ``make eco-synth`` synthesises the copy for equivalence.
+#. A script on the base's final database makes the edit (``flow/eco_metal.tcl``). It finds the nets by
+   query, from register names and clock-gate pins, takes the nearest free spare of each kind, moves its
+   inputs from their ties to the signals and connects its output. An input that is not needed stays on its
+   tie. The script stops if any instance was added, removed, moved or resized.
+#. Routing keeps every other net's guides. A global route of every net gives the router its usage, the
+   edits run inside an incremental window, the wires of every net whose pins changed (the spares' tie nets
+   included) are taken off, and every other net gets its own guides back. The detailed router then routes
+   the changed nets in a session of its own (``flow/eco_metal_route.tcl``). An antenna fault stops the run,
+   because the flow's repair would add diodes; a spare diode is wired to the net instead.
+#. The result is written as the ``metal`` variant, and the flow's final report and GDS steps run on it
+   (``make eco-metal``).
+#. ``signoff run signoff/tpp_eco.toml`` signs it off with the same limits as the base, against the new
+   RTL's synthesis in equivalence and with the patched bench, and its ``[frozen]`` table compares the
+   database with the base's final one: the base layers, pins, pin order and outline must be equal, and no
+   cell may be added, removed, resized or moved.
+#. The hand-off views are built again from the ECO's database, and the abstract and pin order must equal
+   release 1.0's.
+
+The chip takes the new GDS whole. Its front-end layers equal the base's, so only the Metal1 to Metal5 and
+Via1 to Via4 masks over the block change.
+
+Fill
+====
+
+The block carries no metal or active density fill, only the flow's filler cells. Its abstract obstructs
+Metal1 to Metal5 over the whole block, so the chip's fill cannot be placed there from the abstract alone. The
+kit's density deck, run on the block alone, also holds TopMetal2, which is the chip's layer, to a minimum of
+25%, and the block has none. The chip's fill must therefore be run on the merged layout, with the block's
+GDS in place, and the density checks judged there.
+
+Global densities of the block alone (``make density-report``, the kit's density rules on the base GDS of
+run 33):
+
+=========  =======  ===========
+Layer      Density  Kit's range
+=========  =======  ===========
+Activ      33.32%   35 to 55%
+GatPoly    17.34%   at least 15%
+Metal1     30.91%   35 to 60%
+Metal2     17.87%   35 to 60%
+Metal3     22.48%   35 to 60%
+Metal4     18.36%   35 to 60%
+Metal5     11.98%   35 to 60%
+TopMetal1  7.81%    25 to 70%
+TopMetal2  0.00%    25 to 70%
+=========  =======  ===========
+
+The same run also flags 800 um windows of Metal2 to Metal5 under their minimum coverage. The block has not
+been filled or checked with fill. The chip's fill and its TopMetal2 grid must bring every layer into range on
+the merged layout.
+
 Hand-off views
 ==============
 
