@@ -394,7 +394,7 @@ four-state-selftest:
 signoff:
 	bash scripts/signoff.sh
 
-.PHONY: eco-sources eco-bench eco-synth eco-metal spare-map density-report
+.PHONY: eco-sources eco-bench eco-synth eco-metal spare-map density-report spare-picture
 
 # Release 1.2's change of function is a patch on copies of rtl/ and tb/, so that rtl/, tb/ and the flow still
 # build the base. The copy's design.json names the patched files and adds the saturation test to the bench.
@@ -469,3 +469,13 @@ density-report:
 	grep -h "Density % =" $(DENSITY_OUT)/*_density.log | sed 's/^.*: //' > $(DENSITY_OUT)/densities.txt
 	test $$(wc -l < $(DENSITY_OUT)/densities.txt) -ge 9 || { echo "density-report: no density table"; exit 1; }
 	cat $(DENSITY_OUT)/densities.txt
+
+# the spares over the layout, with those that the ECO used (runs/*.png); SPARE_USED=- for a base database
+SPARE_DEF ?= $(METAL_RESULTS)/6_final.def
+SPARE_USED ?= $(METAL_RESULTS)/eco_metal_spares.txt
+SPARE_PNG ?= build/spares.png
+SPARE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+
+spare-picture:
+	$(PYTHON_EXE) scripts/spare_picture.py $(SPARE_DEF) $(SPARE_PNG) 1200 $(SPARE_USED) $(SPARE_LEFS)
