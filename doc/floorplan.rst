@@ -202,17 +202,17 @@ still works with the rest left on their ties. Each tie cell drives at most eight
 limit, and every output is left open.
 
 The clusters are 40 by 16 um before legalisation, which spreads a cluster where the rows around its point are
-already full (clusters 1 and 24 span about 110 um in run 33). Candidate centres lie on a 50 um grid over the core, clear of the SRAM keep-outs
-with a 10 um halo, of the event-buffer column with its channels (SRAM pin space) and of every placement
-blockage. Registers outside the column are counted in 50 um bins, and a greedy cover picks the centre that
-serves the most bins still without a cluster within 200 um, until every bin is served. The reach sets the
-count. At 200 um a new wire to the farthest register and back is about 0.5 mm, which the slow corner crosses
-in a few tenths of a nanosecond against the 7.5 ns period, and the cover needs 29 clusters. In run 33 that
-gives 551 spare gates, 58 diodes and 174 tie cells, 1.0% of the 55,176 placed logic cells (1.7% of the
-synthesized netlist's cells). The farthest register outside the column is 248 um from a cluster, because the
-bins are counted at their centres. Registers inside the column are up to 565 um away, and are reached from
-the streets beside it. The greedy tail puts a few clusters 50 um apart (for example at x = 1885 and 1935 um,
-y = 236 um), which a cover with a spacing rule would spread further.
+already full (clusters 1 and 24 span about 110 um in run 33). Candidate centres lie on a 50 um grid over the core,
+clear of the SRAM keep-outs with a 10 um halo, of the event-buffer column with its channels (SRAM pin space) and
+of every placement blockage. Registers outside the column are counted in 50 um bins, and a greedy cover picks the
+centre that serves the most bins still without a cluster within 200 um, until every bin is served. The reach sets
+the count. At 200 um a new wire to the farthest register and back is about 0.5 mm, which the slow corner crosses
+in a few tenths of a nanosecond against the 7.5 ns period, and the cover needs 29 clusters. In run 33 that gives
+551 spare gates, 58 diodes and 174 tie cells, 1.0% of the 55,176 placed logic cells (1.7% of the synthesized
+netlist's cells). The farthest register outside the column is 248 um from a cluster, because the bins are counted
+at their centres. Registers inside the column are up to 565 um away, and are reached from the streets beside it.
+The greedy tail puts a few clusters 50 um apart (for example at x = 1885 and 1935 um, y = 236 um), which a cover
+with a spacing rule would spread further.
 
 The spares' supply pins are connected by ``global_connect`` before they are set dont_touch, because
 ``global_connect`` skips dont_touch instances. The stage stops if any spare is left without a supply. The

@@ -70,10 +70,11 @@ Row acceptance
 --------------
 
 Channel *i* of a row occupies ``adc_row[10i+9:10i]``. Channels 0 and 1 come from the left neighbor chip, 2 to 19
-are this chip's, and 20 comes from the right neighbor. A row is accepted when ``adc_valid`` is high and at least 12
-cycles have passed since the last accepted row, so rows 12 cycles apart are all accepted. A row presented fewer
-than 12 cycles after the last accepted row is dropped, does not restart the count and increments OVERRUNS, which saturates at 0xFFFF from release 1.2. This
-holds for any number of filter lanes. The first row after the clk domain leaves reset is always accepted.
+are this chip's, and 20 comes from the right neighbor. A row is accepted when ``adc_valid`` is high and at least
+12 cycles have passed since the last accepted row, so rows 12 cycles apart are all accepted. A row presented fewer
+than 12 cycles after the last accepted row is dropped, does not restart the count and increments OVERRUNS, which
+saturates at 0xFFFF from release 1.2. This holds for any number of filter lanes. The first row after the clk
+domain leaves reset is always accepted.
 
 Each accepted row receives a tag: the in-event bit, the two low bits of the event number, and the time bin. The
 in-event bit is set when an event is in acquisition at the row's action cycle. The tag travels with every sample
@@ -233,13 +234,13 @@ is pending, no tagged sample is left in the pipeline and BIST is off. A taken pr
 - clears every register-file entry, and
 - starts acquisition.
 
-A pretrigger that is not taken is ignored and increments PRETRIG_IGNORED, which saturates at 0xFFFF from release 1.2. It starts no event and receives no
-decision. ``sb_taken`` is high for one cycle in cycle *t*\ +2 for each pretrigger presented in cycle *t* that is
-taken, and low otherwise. ``sb_busy`` is the registered inverse of the taking condition, so it lags the state by one
-cycle: a pretrigger presented while ``sb_busy`` has been low for two cycles, with no other pretrigger and no
-decision in the two cycles before it, is taken. A pretrigger one or two cycles after a taken one still sees
-``sb_busy`` low and is ignored, so only ``sb_taken`` tells the trigger source which pretriggers started an
-event.
+A pretrigger that is not taken is ignored and increments PRETRIG_IGNORED, which saturates at 0xFFFF from release
+1.2. It starts no event and receives no decision. ``sb_taken`` is high for one cycle in cycle *t*\ +2 for each
+pretrigger presented in cycle *t* that is taken, and low otherwise. ``sb_busy`` is the registered inverse of the
+taking condition, so it lags the state by one cycle: a pretrigger presented while ``sb_busy`` has been low for two
+cycles, with no other pretrigger and no decision in the two cycles before it, is taken. A pretrigger one or two
+cycles after a taken one still sees ``sb_busy`` low and is ignored, so only ``sb_taken`` tells the trigger source
+which pretriggers started an event.
 
 The first row accepted after the pretrigger's action cycle is time bin 0. Each accepted row of the event is written
 to the event's buffer. The row of bin NBINS_M1 is the last, and acquisition ends with it (end of drift). Rows after
@@ -249,13 +250,13 @@ the candidate list is sent. The list is pending from end of drift until its last
 Decisions
 ---------
 
-``sb_accept`` and ``sb_clear`` decide the oldest event in the queue that has no decision yet, including the event in
-acquisition. Only started events are in the queue, so the trigger source sends one decision for each ``sb_taken``
-pulse and none for an ignored pretrigger. A decision sent for an ignored pretrigger is applied to the oldest
-started event without a decision. A decision with no undecided event is ignored and increments DECISION_IGNORED. If both are high in the
-same cycle, the clear is applied and the accept is ignored and counted; with no undecided event both are counted.
-From release 1.2 DECISION_IGNORED saturates at 0xFFFF, so a count of two from 0xFFFE ends at 0xFFFF. Release 1.1
-wraps all three counters at 16 bits.
+``sb_accept`` and ``sb_clear`` decide the oldest event in the queue that has no decision yet, including the event
+in acquisition. Only started events are in the queue, so the trigger source sends one decision for each
+``sb_taken`` pulse and none for an ignored pretrigger. A decision sent for an ignored pretrigger is applied to the
+oldest started event without a decision. A decision with no undecided event is ignored and increments
+DECISION_IGNORED. If both are high in the same cycle, the clear is applied and the accept is ignored and counted;
+with no undecided event both are counted. From release 1.2 DECISION_IGNORED saturates at 0xFFFF, so a count of two
+from 0xFFFE ends at 0xFFFF. Release 1.1 and the base design of release 1.2 wrap all three counters at 16 bits.
 
 - An accept marks the event for readout.
 - A clear removes the event from the queue and frees its buffer at once. A clear during acquisition aborts the
