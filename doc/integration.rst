@@ -4,9 +4,9 @@ Integration notes
 
 ``tpp`` is delivered as a flat hard macro in IHP SG13G2 with its own power grid, six SRAMs and eight scan
 chains. This page gives what the chip needs to place, power, clock, time and test it. Ports and registers
-are in :doc:`interface`, the floorplan in :doc:`floorplan`. Figures come from run 25, the release run of
-``v1.0`` (runs/r25_release.rst), whose database the hand-off views are built from. That database gives
-SIGNOFF PASS in both modes. Run 24 built the same netlist and layout and gave the same figures.
+are in :doc:`interface`, the floorplan in :doc:`floorplan`. The signed-off release is 1.1 (commit d0e85db,
+run 31). Figures that name run 25 are release 1.0's (commit 8ed8302) and were not measured again for 1.1; the
+pins, outline and abstract are the same in both.
 
 Outline and pins
 ================
@@ -282,7 +282,8 @@ derived in :doc:`floorplan` (Spare cells), and :doc:`spare_map` lists every clus
 1.2's ECO used. Every spare input sits on a tie cell and every spare output is open. The spares, their ties
 and the tie nets are dont_touch in the database, so repair leaves them alone.
 
-Release 1.2's saturating counters were made this way, and the same procedure serves a later fix:
+Release 1.2's saturating counters are made this way (tried in run 33, not yet signed off), and the same
+procedure serves a later fix:
 
 #. The RTL and bench change is a patch in eco/ that ``make eco-sources`` applies to copies of rtl/ and tb/
    in build/eco/src, with a design.json naming the copies and any new bench run. rtl/, tb/ and the base's
@@ -452,12 +453,20 @@ a copy of the abstract, the first net from a copy of the slow SPEF, and scales t
 What was run
 ============
 
-Run 25 (``make signoff`` from a clean checkout of ``v1.0``, built from scratch) signed its database off with
-the ``signoff`` command in the functional and shift modes at the slow, typical and fast corners (SIGNOFF
-PASS, 30 checks, the record check among them), and ``signoff run --release`` on the same database passed
-too. Inside the same ``make signoff``, ``make check-floorplan``, ``make power-sources``, ``make clock-report``,
-``make clock-report-final``, ``make scan-sim`` and its self-test, ``make four-state`` and its self-test, and
-``make views`` with ``views-check`` and its self-test passed on that database.
+Release 1.1: run 31 (``make signoff`` from a clean checkout of commit d0e85db, built from scratch, then
+``signoff run --record`` and ``signoff run --release`` on the same database) signed the block off with the
+``signoff`` command in the functional and shift modes at the slow, typical and fast corners (SIGNOFF PASS, 31
+checks, the record check among them). Inside the same ``make signoff``, ``make check-floorplan``, ``make
+power-sources``, ``make clock-report``, ``make clock-report-final``, ``make scan-sim`` and its self-test,
+``make four-state`` and its self-test, and ``make views`` with ``views-check`` and its self-test passed on that
+database. The repository has no release tags; the README's releases table names each release's commit and run.
+
+Release 1.2 is not signed off. Run 33 placed the spares and tried the metal-only ECO on a base before its
+repair rounds: the frozen layers, equivalence with the new RTL's synthesis and the patched bench on both gate
+netlists passed, and timing, power, DRC and LVS were not judged (runs/r33_eco_trial.rst). Run 34, the release
+candidate, found the base missing setup by about 2 ns in filter lane 0 after its first repair round
+(runs/r34_release_candidate.rst), so neither the base nor the ECO of release 1.2 has a sign-off run yet. The
+density figures above are run 33's base GDS.
 
 Not run: the kit's extra DRC rules and density, the stricter antenna deck on the nets across the SRAM
 edges, dynamic IR drop and electromigration, and any timing of the models inside a chip. The models were

@@ -33,3 +33,5 @@ r28,8508572,2,make signoff from scratch with the reset trees sized and port regi
 r30,8127afd,2,make signoff from scratch with the first round's port step; SIGNOFF FAIL: setup in filter lane 0 (third round's sizing lost in legalisation and routing); clock-pin slew 228 ps at moved BIST pin registers; abstract obstruction one track wider; port skew 0.358 ns met; 35.698 mW,-0.2015,-0.5601,0.087,0,0,976191,r30_make_signoff.rst
 r31,d0e85db,2,release run v1.1: make signoff from scratch (17 of 17 steps; SIGNOFF OPEN on the record row only) then --record and --release on the same database: SIGNOFF PASS 31 passed; 35.763 mW,0.027,0.00,0.086,0,0,977283,r31_release.rst
 r32,599eb11,2,make signoff with a hold repair after the second round's clock-pin buffers; stopped in its flow step once run 31 passed with hold +0.092 ns at those registers; the repair was reverted,,,,,,,r31_release.rst
+r33,2a573c3,2,make signoff with 29 spare clusters in the base; flow passed and the run was stopped in its first repair round; ECO trial (c36a47e) on the flow's database: 21 spares and 4 spare diodes; lock design structure equiv frozen gatesim passed; 0 cells changed; 148 nets rerouted,,,,,,,r33_eco_trial.rst
+r34,4031405,2,release 1.2 candidate: make signoff from scratch; base first round routed to setup -1.601 ns (sign-off extraction -2.155 ns) in filter lane 0 where spare clusters spread the logic; second round -1.807 ns; stopped in the second round,-1.807,,,,,,r34_release_candidate.rst

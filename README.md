@@ -31,6 +31,23 @@ slow corner and hold by +0.086 ns at the fast corner.
 | 1.0 | 8ed8302 | r25 |
 | 1.1 | d0e85db | r31 |
 
+**Release 1.2 is in progress and not signed off.** It puts 551 spare gates, 58 antenna diodes and 174 tie
+cells in 29 clusters into the base layers (flow/spares.tcl, doc/floorplan.rst), and makes OVERRUNS,
+PRETRIG_IGNORED and DECISION_IGNORED saturate at 0xFFFF by a metal-only ECO on the base's final database
+(`make eco-metal`, doc/integration.rst). rtl/ and tb/ still build the base, whose counters wrap as in release
+1.1; the change is a patch in eco/ on copies of them, signed off under signoff/tpp_eco.toml with a `[frozen]`
+table against the base's final database. Run 33 (runs/r33_eco_trial.rst) tried the ECO on a base before its
+repair rounds: 21 spares and 4 spare diodes used, no cell added, removed, resized or moved, 148 nets rerouted,
+and the frozen layers, equivalence with the new RTL's synthesis and the patched bench on both gate netlists
+passed. Run 34 (runs/r34_release_candidate.rst), `make signoff` from scratch at
+4031405, found the base missing setup after its first repair round: sign-off's extraction read -2.155 ns at
+`ped_sample` of filter lane 0, and the second round reached -1.807 ns. Three spare clusters stand in that
+path's region, and two of them were spread there by legalisation over rows that were already full, so the
+lane's logic was pushed apart and its routing crowded (9,922 violations at the start of the first round's
+detailed route, against 21 minutes for the whole round in run 31). The run was stopped in its second round;
+the ECO on a repaired base, both sign-off runs and the release steps were not reached. The miss stands in
+signoff/pending. Release 1.1 below remains the signed-off release.
+
 Release 1.1 keeps release 1.0's function, pins and outline, and takes 52% less power. It adds clock gates on
 the registers that only hold (configuration registers and tables, BIST pin registers, the ADC row, SRAM
 read captures, readout FIFO), a clock tree with smaller cells and no latency balancing, port registers
@@ -82,6 +99,9 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 
 ## Checks not run or not passed
 
+- Release 1.2: no sign-off run of the base or of the ECO on a repaired base. Run 34 stopped after the base
+  missed setup; run 33's ECO trial ran only lock, design, structure, equiv, frozen and gatesim.
+
 - The kit's extra DRC rules (`extra_rules = false`): their first part had not ended after 78 minutes in
   run 11. Density was not checked, and the block carries no metal fill.
 - The stricter copy of the kit's antenna deck for nets across the SRAM edges.
@@ -92,6 +112,25 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 - The flow's `make lvs`, which fails as installed; sign-off's LVS stands.
 
 ## Known weaknesses
+
+- Release 1.2's base misses setup by about 2 ns in filter lane 0 (run 34, signoff/pending). flow/spares.tcl
+  drops each cluster at its point before detailed placement, and the placer pushes the design's cells aside
+  for it; the cover counts registers and not how full a bin is. Placing the spares only into sites that
+  detailed placement left free, with every design cell locked, is the next attempt.
+- The ECO's spare choice is greedy, counter by counter: DECISION_IGNORED's NAND4s came from clusters 10 and
+  24, 350 um from its registers, because the nearer ones were taken, and four of the long new nets needed a
+  spare diode (run 33).
+- The ECO does not hold the other nets' wiring: in run 33 the detailed router moved about 50 neighbours
+  besides the 95 nets that the change touched (148 rerouted in all). Only a sign-off run on a repaired base
+  can show what that costs; none has run yet.
+- The greedy cover puts a few clusters 50 um apart, and registers inside the event-buffer column are up to
+  565 um from a cluster.
+- The saturation test (eco/saturating_counters_tb.patch) does not wrap EVENTS, drives each counter by one
+  cause only (pretriggers refused under BIST, decisions with an empty queue, rows inside the 12 cycles), and
+  measures the APB read's sampling cycle at one clk-to-pclk phase rather than taking it from the
+  specification.
+- In runs 33 and 34 the same inputs at 12 threads gave different global-route checksums and equal routed
+  databases.
 
 - The margins are thin: setup +0.027 ns at the slow corner, at a `ped_sample` register of filter lane 0,
   after twenty stages of logic from `lin_select`, and hold +0.086 ns at the fast corner. Without latency
@@ -142,14 +181,19 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's tests, `signoff run signoff/tpp.toml --only lock,design,bench,coverage,mutants`, the bench with
-three filter lanes, the flow through global placement with its checks, `signoff run --early` on the placed
-database, and the floorplan check's self-test. It ends with a line `ci: N passed, N failed`.
+three filter lanes, the patched bench of release 1.2's ECO on the patched RTL (`make eco-bench`), the flow through
+global placement with its checks, `signoff run --early` on the placed database, and the floorplan check's
+self-test. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS (`make finish`), three repair
 rounds on the routed database (`make eco` from the sign-off run's own extraction of it, then `make eco2`
 and `make eco3`, doc/floorplan.rst), then the hand-off views from a parasitics-only sign-off run, then
 `signoff run signoff/tpp.toml` on the last round's database, which holds the built abstract and pin order to
-views/, then the power breakdown and the project's own checks, with one line per step (scripts/signoff.sh). The flow and the repair rounds run
+views/, then the power breakdown and the project's own checks. It then makes release 1.2's metal-only ECO on
+that database (`make eco-sources`, `make eco-synth`, `make eco-metal`), keeps the base's views in
+build/views-base, builds the hand-off views again from the ECO's database, and runs `signoff run
+signoff/tpp_eco.toml` on it with the power breakdown, the floorplan check and the scan shift of the ECO's
+netlist. Each step prints one line (scripts/signoff.sh). The flow and the repair rounds run
 at 12 threads and the sign-off run at 8 jobs; the thread counts are pinned because the router's result
 follows them. In run 30, alone on a 15-core machine, the flow took 31 minutes (detailed routing 20), the
 three rounds 21, 12 and 9, the views 3, the sign-off run 9 and the project's own checks 4, 89 minutes in
@@ -173,7 +217,10 @@ The project's own checks are:
 Each has a `-selftest` target (or, for the floorplan check, `check-floorplan-selftest`) that must see it
 fail on a broken input, except the two clock reports, which only report. Other targets: `make bench`,
 `make bench-lanes3`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
-`make eco`, `make eco2`, `make eco3`, `make groute` (trial global route), `make power-estimate` (workload
+`make eco`, `make eco2`, `make eco3`, `make eco-sources`, `make eco-bench`, `make eco-synth`, `make eco-metal`
+(doc/integration.rst, Spare cells and metal-only ECOs), `make spare-map` (doc/spare_map.rst), `make
+spare-picture`, `make density-report` (the kit's density rules on the block alone), `make groute` (trial global
+route), `make power-estimate` (workload
 power of an unrouted stage, `ESTIMATE_STAGE=4_cts` by default, from sign-off's activity). Add `FILTER_LANES=3` to build the three-lane variant under
 `build/flow3`. `build/` may be a link to a cache folder.
 
@@ -181,13 +228,14 @@ power of an unrouted stage, `ESTIMATE_STAGE=4_cts` by default, from sign-off's a
 
 | Folder | Contents |
 |---|---|
-| rtl/ | Verilog, one module per file; top `tpp` |
+| rtl/ | Verilog, one module per file; top `tpp` (the base design) |
+| eco/ | release 1.2's change of function as patches on copies of rtl/ and tb/ |
 | tb/, tests/cases/ | self-checking testbench and its vectors, generated by tests/cases/gen_cases.py from the model |
 | model/ | bit-exact reference model and its tests |
 | constraints/ | SDC by mode (`func`, `shift`), the flow's SDC and the views' SDC |
 | flow/ | ORFS configuration, the floorplan, pin, grid, scan and clock hooks, and the post-route repair |
 | scripts/ | project checks and report scripts |
-| signoff/ | sign-off configuration, locked limits and the list of open items |
+| signoff/ | sign-off configurations (tpp.toml for the base, tpp_eco.toml for the ECO, shared checks in tpp_common.toml), locked limits and the list of open items |
 | doc/ | specification, interface, floorplan, integration notes, design review |
 | runs/ | table of runs and a record of each run that decided something |
 | views/ | LEF abstract and pin order of release 1.0, which every sign-off holds the built views to |
