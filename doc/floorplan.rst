@@ -214,6 +214,10 @@ at their centres. Registers inside the column are up to 565 um away, and are rea
 The greedy tail puts a few clusters 50 um apart (for example at x = 1885 and 1935 um, y = 236 um), which a cover
 with a spacing rule would spread further.
 
+The clusters are placed before detailed placement, which makes room for them by moving the design's cells.
+In run 34 that spread filter lane 0's critical logic around clusters 1, 9 and 24, and the base missed setup by
+about 2 ns there (runs/r34_release_candidate.rst). The placement is therefore not final.
+
 The spares' supply pins are connected by ``global_connect`` before they are set dont_touch, because
 ``global_connect`` skips dont_touch instances. The stage stops if any spare is left without a supply. The
 spare nets (the ties' outputs) are dont_touch too, so that repair leaves them alone. Their map, by cluster and
