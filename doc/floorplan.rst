@@ -168,8 +168,8 @@ Spare cells
 
 From release 1.2 the base layers carry spare gates, so that a fix found after mask release can be made in the
 metal and via layers alone. Only combinational cells are spared. A spare flip-flop would sit outside the scan
-chains, and a dont_touch flop stops the tree builder. ``flow/spares.tcl`` places them after global placement
-and the first resize, ahead of detailed placement, which legalises them with the rest.
+chains, and a dont_touch flop stops the tree builder. ``flow/spares.tcl`` places them at the end of detailed
+placement, after its setup repair.
 
 Each cluster holds the parts of a small fix of the kind that a status or control register needs: a 16-bit
 compare (four NAND4 and a NOR4), a gated enable (NOR2B, AND2, OR2), a select (MUX2, AO21, AOI21, OAI21), a
@@ -214,9 +214,12 @@ at their centres. Registers inside the column are up to 565 um away, and are rea
 The greedy tail puts a few clusters 50 um apart (for example at x = 1885 and 1935 um, y = 236 um), which a cover
 with a spacing rule would spread further.
 
-The clusters are placed before detailed placement, which makes room for them by moving the design's cells.
-In run 34 that spread filter lane 0's critical logic around clusters 1, 9 and 24, and the base missed setup by
-about 2 ns there (runs/r34_release_candidate.rst). The placement is therefore not final.
+The clusters are placed after detailed placement and legalised with every design cell locked, so they take
+only sites that the design left free. Placed ahead of the detailed placer instead (run 34), they pushed filter
+lane 0's critical logic apart around clusters 1, 9 and 24, and the base missed setup by about 2 ns there
+(runs/r34_release_candidate.rst). With free sites only, the routed flow database reads -0.558 ns before the
+repair rounds, against -0.876 ns in run 34 and -0.539 ns for release 1.1 (runs/r35_spares_free_sites.rst).
+The figures above for 29 clusters are run 33's; run 35's placement gives 32 clusters, 672 spares and 192 ties.
 
 The spares' supply pins are connected by ``global_connect`` before they are set dont_touch, because
 ``global_connect`` skips dont_touch instances. The stage stops if any spare is left without a supply. The

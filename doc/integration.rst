@@ -465,7 +465,8 @@ Release 1.2 is not signed off. Run 33 placed the spares and tried the metal-only
 repair rounds: the frozen layers, equivalence with the new RTL's synthesis and the patched bench on both gate
 netlists passed, and timing, power, DRC and LVS were not judged (runs/r33_eco_trial.rst). Run 34, the release
 candidate, found the base missing setup by about 2 ns in filter lane 0 after its first repair round
-(runs/r34_release_candidate.rst), so neither the base nor the ECO of release 1.2 has a sign-off run yet. The
+(runs/r34_release_candidate.rst), so neither the base nor the ECO of release 1.2 has a sign-off run yet. Run 35 moved the spares into free
+sites after detailed placement and judged the routed base only (runs/r35_spares_free_sites.rst). The
 density figures above are run 33's base GDS.
 
 Not run: the kit's extra DRC rules and density, the stricter antenna deck on the nets across the SRAM

@@ -29,3 +29,6 @@ foreach object $held {
 
 # repair buffers get their supply pins
 global_connect
+
+# spares into the sites that detailed placement left free
+source [file dirname [info script]]/spares.tcl

@@ -1,8 +1,11 @@
-# Spare gates for metal-only ECOs, placed after global placement in clusters over the standard-cell area, so
-# that every register outside the event-buffer column has a cluster within the reach (Manhattan distance).
-# No cluster overlaps an SRAM keep-out, the event-buffer column with its channels, or a placement blockage. Every input is tied to the value that does not control its gate, so that a spare used with
-# fewer inputs than it has still works, and no tie cell drives more than eight pins (the library's fanout
-# limit). Outputs are left open.
+# Spare gates for metal-only ECOs, placed after detailed placement in clusters over the standard-cell area,
+# so that every register outside the event-buffer column has a cluster within the reach (Manhattan distance).
+# No cluster overlaps an SRAM keep-out, the event-buffer column with its channels, or a placement blockage.
+# The spares are legalised with every design cell locked, so they take only free sites: placed ahead of the
+# detailed placer, the clusters pushed filter lane 0's logic apart and the base missed setup by 2 ns (run 34).
+# Every input is tied to the value that does not control its gate, so that a spare used with fewer inputs
+# than it has still works, and no tie cell drives more than eight pins (the library's fanout limit). Outputs
+# are left open.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -251,6 +254,20 @@ foreach register $registers {
 }
 puts [format "spares: farthest register outside the event-buffer column %.0f um from a cluster (%s)" $worst $worst_name]
 puts [format "spares: farthest register in the event-buffer column %.0f um from a cluster" $column_worst]
+
+# legalise the spares alone, every other cell locked, so that no design cell moves for them
+set locked {}
+foreach inst [$block getInsts] {
+  if {![string match "spare_*" [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
 
 # Supplies for the spares and for this stage's port and repair buffers, then dont_touch on the spares, since
 # global_connect skips dont_touch instances.

@@ -35,3 +35,4 @@ r31,d0e85db,2,release run v1.1: make signoff from scratch (17 of 17 steps; SIGNO
 r32,599eb11,2,make signoff with a hold repair after the second round's clock-pin buffers; stopped in its flow step once run 31 passed with hold +0.092 ns at those registers; the repair was reverted,,,,,,,r31_release.rst
 r33,2a573c3,2,make signoff with 29 spare clusters in the base; flow passed and the run was stopped in its first repair round; ECO trial (c36a47e) on the flow's database: 21 spares and 4 spare diodes; lock design structure equiv frozen gatesim passed; 0 cells changed; 148 nets rerouted,,,,,,,r33_eco_trial.rst
 r34,4031405,2,release 1.2 candidate: make signoff from scratch; base first round routed to setup -1.601 ns (sign-off extraction -2.155 ns) in filter lane 0 where spare clusters spread the logic; second round -1.807 ns; stopped in the second round,-1.807,,,,,,r34_release_candidate.rst
+r35,f92db90+runs/r35_spares_free_sites.patch,2,flow only with the spares placed into free sites after detailed placement (design cells locked); routed base on sign-off extraction -0.558 ns setup (run 34: -0.876); detailed route 1126 s; rounds and sign-off not run,-0.558,-5.32,,,,,r35_spares_free_sites.rst

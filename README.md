@@ -45,8 +45,11 @@ passed. Run 34 (runs/r34_release_candidate.rst), `make signoff` from scratch at
 path's region, and two of them were spread there by legalisation over rows that were already full, so the
 lane's logic was pushed apart and its routing crowded (9,922 violations at the start of the first round's
 detailed route, against 21 minutes for the whole round in run 31). The run was stopped in its second round;
-the ECO on a repaired base, both sign-off runs and the release steps were not reached. The miss stands in
-signoff/pending. Release 1.1 below remains the signed-off release.
+the ECO on a repaired base, both sign-off runs and the release steps were not reached. Run 35
+(runs/r35_spares_free_sites.rst) placed the spares after detailed placement into free sites only, with every
+design cell locked, and its routed flow database reads -0.558 ns before the repair rounds (run 34: -0.876 ns,
+release 1.1: -0.539 ns); that placement is committed, and its repair rounds, sign-off and ECO have not run. The
+miss stands in signoff/pending. Release 1.1 below remains the signed-off release.
 
 Release 1.1 keeps release 1.0's function, pins and outline, and takes 52% less power. It adds clock gates on
 the registers that only hold (configuration registers and tables, BIST pin registers, the ADC row, SRAM
@@ -113,10 +116,10 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 
 ## Known weaknesses
 
-- Release 1.2's base misses setup by about 2 ns in filter lane 0 (run 34, signoff/pending). flow/spares.tcl
-  drops each cluster at its point before detailed placement, and the placer pushes the design's cells aside
-  for it; the cover counts registers and not how full a bin is. Placing the spares only into sites that
-  detailed placement left free, with every design cell locked, is the next attempt.
+- Release 1.2's base missed setup by about 2 ns in filter lane 0 in run 34, where the spare clusters had
+  pushed the design's cells aside. The committed placement puts them into free sites only (run 35), which
+  brought the routed base back to release 1.1's starting slack; it has not been through the repair rounds
+  and sign-off. The cover still counts registers and not how full a bin is.
 - The ECO's spare choice is greedy, counter by counter: DECISION_IGNORED's NAND4s came from clusters 10 and
   24, 350 um from its registers, because the nearer ones were taken, and four of the long new nets needed a
   spare diode (run 33).
