@@ -53,6 +53,8 @@ ECO_PORT_STAGE ?= 0.105
 ECO_SKEW ?=
 # repairs of the round: design (slew, capacitance), setup, hold
 ECO_STEPS ?= design setup hold
+# 1: the port budgets are set again on the round's extraction (flow/eco.tcl; make eco4)
+ECO_PORTS_AGAIN ?= 0
 # query: after its repairs the round sizes up cells on the paths below ECO_SETUP_MARGIN at the slow corner,
 # found from its own timing, at most ECO_RESIZE_LIMIT of them (flow/eco_lib.tcl, eco_resize_from_paths)
 ECO_RESIZE ?=
@@ -111,6 +113,16 @@ eco3:
 	$(MAKE) --no-print-directory eco ECO_FROM=eco2 ECO_VARIANT=eco3 ECO_ESTIMATE=placement ECO_STEPS= \
 		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_PORT_SKEW= ECO_RESIZE=query ECO_SKEW=0.15
 
+# A fourth round for what the third round's routing moved. Run 36 ended the third round with a buffer of one
+# size driving eight clock-gate enables from bist_en 0.023 ns short of setup, and a scan input 0.009 ns short
+# of hold, both at sign-off only: the round's timing counted bist_en from the register that the flow picked
+# after the tree. This round sets the port budgets again on sign-off's extraction (ECO_PORTS_AGAIN), then
+# sizes for setup and repairs hold.
+eco4:
+	$(MAKE) --no-print-directory eco ECO_FROM=eco3 ECO_VARIANT=eco4 ECO_ESTIMATE=placement ECO_STEPS="setup hold" \
+		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_PORT_SKEW= ECO_SETUP_MARGIN=0.05 SETUP_MOVE_SEQUENCE=sizeup,swap \
+		SKIP_LAST_GASP=1 SKIP_GATE_CLONING=1 ECO_PORTS_AGAIN=1
+
 eco: finish
 	rm -rf $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS)) \
 		$(subst /results/,/objects/,$(ECO_RESULTS))
@@ -121,7 +133,7 @@ ifeq ($(ECO_SIGNOFF_SPEF),1)
 		-a -f $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 endif
 	TPP_ECO_FROM=$(ECO_SOURCE) TPP_ECO_ESTIMATE=$(ECO_ESTIMATE) TPP_ECO_TREES=$(ECO_TREES) \
-		TPP_ECO_SPEF_DIR=$(ECO_SPEF_DIR) TPP_ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) TPP_ECO_STEPS="$(ECO_STEPS)" TPP_ECO_RESIZE=$(ECO_RESIZE) \
+		TPP_ECO_SPEF_DIR=$(ECO_SPEF_DIR) TPP_ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) TPP_ECO_PORTS_AGAIN=$(ECO_PORTS_AGAIN) TPP_ECO_STEPS="$(ECO_STEPS)" TPP_ECO_RESIZE=$(ECO_RESIZE) \
 		TPP_ECO_RESIZE_LIMIT=$(ECO_RESIZE_LIMIT) TPP_ECO_DOWNSIZE=$(ECO_DOWNSIZE) \
 		TPP_ECO_DOWNSIZE_SETUP=$(ECO_DOWNSIZE_SETUP) TPP_ECO_DOWNSIZE_HOLD=$(ECO_DOWNSIZE_HOLD) \
 		TPP_ECO_MACRO_HOLD_UNCERTAINTY=$(ECO_MACRO_HOLD_UNCERTAINTY) \
@@ -428,7 +440,7 @@ eco-synth:
 
 # The metal-only ECO on the base's final database (flow/eco_metal.tcl, flow/eco_metal_route.tcl), written as
 # the metal variant, from which the flow's final report and GDS steps go on
-METAL_FROM ?= eco3
+METAL_FROM ?= eco4
 METAL_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(METAL_FROM)
 METAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/metal
 

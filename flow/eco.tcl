@@ -74,8 +74,22 @@ proc eco_net_pins { } {
 }
 
 read_source_spef
+# TPP_ECO_PORTS_AGAIN=1 (make eco4): the port budgets are set again from the project's constraints on this
+# extraction, so that each port counts from a register at the mean clock arrival of this database, as
+# sign-off picks it, rather than from the register that the flow picked after the tree. In run 36 the two
+# were 0.09 ns apart at bist_en, whose clock-gate enables then met setup by 0.06 ns in the round's timing and
+# missed by 0.023 ns at sign-off. The margin at the ports below then starts from the new budgets.
+set port_sdc $::env(TPP_ECO_FROM)/6_final.sdc
+if { [env_var_equals TPP_ECO_PORTS_AGAIN 1] } {
+  set ::clock_tree_built 1
+  source /opt/signoff/sdc.tcl
+  source $::eco_project/constraints/ports_func.sdc
+  set port_sdc $eco_dir/eco_ports.sdc
+  write_sdc $port_sdc
+  puts "eco: port budgets set again from constraints/ports_func.sdc"
+}
 eco_figures before
-eco_port_hold_margin $::env(TPP_ECO_FROM)/6_final.sdc $::env(TPP_ECO_PORT_HOLD_MARGIN)
+eco_port_hold_margin $port_sdc $::env(TPP_ECO_PORT_HOLD_MARGIN)
 eco_macro_hold_uncertainty $::env(TPP_ECO_MACRO_HOLD_UNCERTAINTY)
 
 log_cmd remove_fillers

@@ -32,9 +32,10 @@ step flow make --no-print-directory finish NUM_CORES="$flow_cores"
 step eco make --no-print-directory eco NUM_CORES="$eco_cores"
 step eco2 make --no-print-directory eco2 NUM_CORES="$eco_cores"
 step eco3 make --no-print-directory eco3 NUM_CORES="$eco_cores"
+step eco4 make --no-print-directory eco4 NUM_CORES="$eco_cores"
 # the sign-off run judges the last repaired database that was built, and says which
 variant=base
-for round in eco eco2 eco3; do
+for round in eco eco2 eco3 eco4; do
   [ -f build/flow/results/ihp-sg13g2/tpp/$round/6_final.gds ] && variant=$round
 done
 echo "sign-off run on the $variant database"

@@ -7,8 +7,8 @@ design = "$design"
 [vars]
 design = "design.json"
 flow = "build/flow"
-# eco3: the routed database after the three post-route repair rounds (make eco3); base: the flow's own 6_final
-variant = "eco3"
+# eco4: the routed database after the four post-route repair rounds (make eco4); base: the flow's own 6_final
+variant = "eco4"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/tpp/base/1_2_yosys.v"

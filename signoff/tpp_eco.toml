@@ -7,7 +7,7 @@ design = "build/eco/design.json"
 [vars]
 flow = "build/flow"
 variant = "metal"
-base = "eco3"
+base = "eco4"
 
 [files]
 synth = "build/eco/flow/results/ihp-sg13g2/tpp/base/1_2_yosys.v"
