@@ -287,7 +287,7 @@ repair round on the routed database:
    every other net gets its own guides back. ``flow/eco_route.tcl`` routes those nets in a session of its
    own, repairs antennas (up to five rounds, with a 20% margin) and fills.
 
-Two more rounds run on the repaired database. ``make eco2`` repairs setup alone by gate sizing and pin
+Three more rounds run on the repaired database. ``make eco2`` repairs setup alone by gate sizing and pin
 swaps, with the Steiner estimate for the nets that it touches: a global-route estimate on a repaired
 database stopped the resizer (RSZ-0074, runs 14 and 17), and sizing makes no net that would need new
 guides. It also runs the clock-pin step (6) on sign-off's extraction of the first round's database.
@@ -305,6 +305,19 @@ buf_1 fanout buffer sized to buf_4 by hand, to +0.070 ns. In run 30 the third ro
 filter lane 0's worst path gave +0.215 ns in its own timing and +0.046 ns at sign-off, because the larger
 cells were legalised and their nets routed again longer (runs/r30_make_signoff.rst); the skew step ahead of
 the sizing was added for that.
+
+``make eco4`` sets the port budgets again before it repairs (``ECO_PORTS_AGAIN=1``): it reads
+``constraints/ports_func.sdc`` in the round's session, after sign-off's extraction of the third round, so
+that each port counts from a register at the mean clock arrival of that database, as sign-off picks it. The
+earlier rounds keep the reference registers that the flow picked after the tree, and the skew step moves
+the mean. In run 36, on the third round's extraction, the flow's pick for ``bist_en``
+(``u_selector/cand_data[85]``) was clocked about 0.09 ns before a pick made on that extraction, so its
+clock-gate enables (a buf_1 driving eight of them) met setup by 0.06 ns in the third round's timing and missed by
+0.023 ns at sign-off. The round then sizes for setup (0.05 ns margin, sizing and pin swaps only) and
+repairs hold (0.1 ns margin, with the port margin of step 5 counted from the new budgets): on run 36's
+third-round database it read -0.026 ns and -0.009 ns, as sign-off did, sized one cell to +0.086 ns and put
+in 23 hold buffers, 182 nets to route again (a trial of the round at three threads, stopped in its detailed
+route).
 
 The second round's own figure is not to be trusted on the paths it touches. The resizer estimates every net
 at a gate that it sizes or whose pins it swaps from Steiner trees again, and the routed wires of those nets

@@ -22,8 +22,10 @@ proc new_net { name } {
   if { $net eq "NULL" } {
     error "eco_metal: net $name exists already"
   }
+  lappend ::new_nets $net
   return $net
 }
+set ::new_nets {}
 
 proc register_q { name } {
   set inst [$::block findInst $name]
@@ -37,8 +39,16 @@ proc register_q { name } {
   return [list $inst $net]
 }
 
-# AND of the bits as NAND4s into a NOR4. Unused inputs keep their tie to 1.
+# AND of the bits as NAND4s into a NOR4. Unused inputs keep their tie to 1 (a NAND4's) or 0 (the NOR4's).
+# The NOR4 is the free one nearest the registers, and each NAND4 the free one nearest its four registers and
+# the NOR4 together, so that a tree stays in the clusters round its registers: in run 36 each gate was taken
+# nearest its own inputs alone, and DECISION_IGNORED's NAND4 and NOR4 came 410 um apart.
 proc and_tree { prefix registers } {
+  set all {}
+  foreach name $registers {
+    lappend all [lindex [register_q $name] 0]
+  }
+  set nor [take_spare sg13g2_nor4_1 [list [centre $all]]]
   set nands {}
   for { set i 0 } { $i < [llength $registers] } { incr i 4 } {
     set group [lrange $registers $i [expr { $i + 3 }]]
@@ -49,7 +59,7 @@ proc and_tree { prefix registers } {
       lappend insts $inst
       lappend nets $net
     }
-    set nand [take_spare sg13g2_nand4_1 [centre $insts]]
+    set nand [take_spare sg13g2_nand4_1 [list [centre $insts] [location $nor]]]
     foreach pin {A B C D} net $nets {
       if { $net ne {} } {
         connect $nand $pin $net
@@ -59,14 +69,8 @@ proc and_tree { prefix registers } {
     connect $nand Y $y
     lappend nands $nand $y
   }
-  set nand_insts {}
-  foreach {inst net} $nands {
-    lappend nand_insts $inst
-  }
-  set nor [take_spare sg13g2_nor4_1 [centre $nand_insts]]
   foreach pin {A B C D} {inst net} $nands {
     if { $net eq {} } {
-      # a NOR4 input left over is tied low already
       continue
     }
     connect $nor $pin $net
@@ -83,8 +87,7 @@ proc close_gate { counter gate_name full_inst full_net } {
     error "eco_metal: no clock gate $gate_name"
   }
   set enable [[$gate findITerm GATE] getNet]
-  set point [centre [list $gate $full_inst]]
-  set nor2b [take_spare sg13g2_nor2b_1 $point]
+  set nor2b [take_spare sg13g2_nor2b_1 [list [centre [list $gate $full_inst]]]]
   connect $nor2b A $full_net
   connect $nor2b B_N $enable
   set gated [new_net eco_${counter}_enable]
@@ -119,19 +122,14 @@ set_global_routing_layer_adjustment Metal5 0.05
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/eco_metal_congestion_before.rpt
 log_cmd global_route -start_incremental
 
-# OVERRUNS and PRETRIG_IGNORED: full when all 16 bits are set
-foreach {counter gate} {overruns u_overrun_gate pretrig_ignored_count u_pretrig_gate} {
-  lassign [and_tree eco_${counter}_full [count_registers $counter]] full_inst full_net
-  close_gate $counter u_config/$gate/u_cell $full_inst $full_net
-}
-
-# DECISION_IGNORED: near when bits 15 to 1 are set, full when bit 0 is set as well. Near 0xFFFE the step
-# is at most one: the adder's inputs become {0, d1 | d0} there, d1' = d1 AND NOT near and
+# DECISION_IGNORED first, since its near signal feeds the adder of its own counter (run 36: -1.243 ns at
+# decision_ignored_count[15] with the spares that the other two counters had left). Near when bits 15 to 1
+# are set, full when bit 0 is set as well. Near 0xFFFE the step is at most one: the adder's inputs become {0, d1 | d0} there, d1' = d1 AND NOT near and
 # d0' = d0 OR (d1 AND near). The clock gate's own enable (d1 | d0) is unchanged by that.
 set registers [count_registers decision_ignored_count]
 lassign [and_tree eco_decision_ignored_near [lrange $registers 1 15]] near_inst near_net
 lassign [register_q [lindex $registers 0]] bit0_inst bit0_net
-set and2 [take_spare sg13g2_and2_1 [centre [list $near_inst $bit0_inst]]]
+set and2 [take_spare sg13g2_and2_1 [list [centre [list $near_inst $bit0_inst]]]]
 connect $and2 A $near_net
 connect $and2 B $bit0_net
 set full_net [new_net eco_decision_ignored_full]
@@ -157,12 +155,12 @@ foreach bit {0 1} {
   }
 }
 set step_point [centre [concat [list $near_inst] [lmap it $loads(0) { $it getInst }]]]
-set nor2b [take_spare sg13g2_nor2b_1 $step_point]
+set nor2b [take_spare sg13g2_nor2b_1 [list $step_point]]
 connect $nor2b A $near_net
 connect $nor2b B_N $step(1)
 set step1 [new_net eco_decision_step1]
 connect $nor2b Y $step1
-set a21o [take_spare sg13g2_a21o_1 $step_point]
+set a21o [take_spare sg13g2_a21o_1 [list $step_point]]
 connect $a21o A1 $step(1)
 connect $a21o A2 $near_net
 connect $a21o B1 $step(0)
@@ -173,6 +171,68 @@ foreach bit {0 1} net [list $step0 $step1] {
     connect [$it getInst] [[$it getMTerm] getName] $net
   }
 }
+
+# OVERRUNS and PRETRIG_IGNORED: full when all 16 bits are set. Their full signal only closes a clock gate,
+# so they take their spares after DECISION_IGNORED, whose near signal runs on through the counter's adder.
+foreach {counter gate} {overruns u_overrun_gate pretrig_ignored_count u_pretrig_gate} {
+  lassign [and_tree eco_${counter}_full [count_registers $counter]] full_inst full_net
+  close_gate $counter u_config/$gate/u_cell $full_inst $full_net
+}
+
+# A new net whose farthest load lies more than TPP_ECO_BUFFER_REACH um from its driver gets the nearer of
+# the free buf_8 and buf_2 beside that driver, which then drives every load: the spare gates are of the
+# smallest size, and in run 36 a NAND4 drove 124 fF over 410 um with a 2.2 ns edge. A buffer counts as
+# beside the driver within TPP_ECO_BUFFER_NEAR um, about a cluster's extent; one farther off would only add
+# a second long wire, so the net then stays as it is.
+proc buffer_far_loads { reach near } {
+  set limit [expr { $reach * $::dbu }]
+  foreach net $::new_nets {
+    set driver {}
+    set loads {}
+    foreach it [$net getITerms] {
+      if { [$it isOutputSignal] } {
+        set driver [$it getInst]
+      } elseif { [$it isInputSignal] } {
+        lappend loads $it
+      }
+    }
+    if { $driver eq {} || [llength $loads] == 0 } {
+      error "eco_metal: new net [$net getName] has no driver or no load"
+    }
+    lassign [location $driver] dx dy
+    set far 0.0
+    foreach it $loads {
+      lassign [location [$it getInst]] x y
+      set far [expr { max($far, abs($x - $dx) + abs($y - $dy)) }]
+    }
+    if { $far <= $limit } {
+      continue
+    }
+    set choice {}
+    foreach master {sg13g2_buf_8 sg13g2_buf_2} {
+      lassign [nearest_spare $master [list [list $dx $dy]]] inst distance
+      if { $inst ne {} && ($choice eq {} || $distance < [lindex $choice 1]) } {
+        set choice [list $master $distance]
+      }
+    }
+    if { $choice eq {} || [lindex $choice 1] > $near * $::dbu } {
+      puts [format "eco_metal: %s not buffered, no free buffer within %.0f um of its driver" [$net getName] $near]
+      continue
+    }
+    set buffer [take_spare [lindex $choice 0] [list [list $dx $dy]]]
+    set out [odb::dbNet_create $::block "[$net getName]_buffered"]
+    foreach it $loads {
+      connect [$it getInst] [[$it getMTerm] getName] $out
+    }
+    connect $buffer A $net
+    connect $buffer X $out
+    puts [format "eco_metal: %s buffered by %s, farthest load %.1f um from its driver" [$net getName] \
+      [$buffer getName] [expr { $far / $::dbu }]]
+  }
+}
+set reach [expr { [info exists ::env(TPP_ECO_BUFFER_REACH)] ? $::env(TPP_ECO_BUFFER_REACH) : 100 }]
+set near [expr { [info exists ::env(TPP_ECO_BUFFER_NEAR)] ? $::env(TPP_ECO_BUFFER_NEAR) : 80 }]
+buffer_far_loads $reach $near
 
 puts "eco_metal: [llength $::used] spares used"
 

@@ -48,21 +48,33 @@ proc centre { insts } {
   return [list [expr { $x / [llength $insts] }] [expr { $y / [llength $insts] }]]
 }
 
-# the nearest free spare of a master to a point (Manhattan distance), taken from the free list
-proc take_spare { master point } {
-  if { ![dict exists $::spares $master] || [llength [dict get $::spares $master]] == 0 } {
-    error "eco_metal: no free $master left"
-  }
-  lassign $point px py
+# The free spare of a master nearest a list of points (the sum of its Manhattan distances to them), or {}
+# with the distance if none is free.
+proc nearest_spare { master points } {
   set best {}
   set best_distance {}
-  foreach inst [dict get $::spares $master] {
-    lassign [location $inst] x y
-    set distance [expr { abs($x - $px) + abs($y - $py) }]
-    if { $best eq {} || $distance < $best_distance } {
-      set best $inst
-      set best_distance $distance
+  if { [dict exists $::spares $master] } {
+    foreach inst [dict get $::spares $master] {
+      lassign [location $inst] x y
+      set distance 0.0
+      foreach point $points {
+        lassign $point px py
+        set distance [expr { $distance + abs($x - $px) + abs($y - $py) }]
+      }
+      if { $best eq {} || $distance < $best_distance } {
+        set best $inst
+        set best_distance $distance
+      }
     }
+  }
+  return [list $best $best_distance]
+}
+
+# Takes the nearest free spare of a master to a list of points from the free list.
+proc take_spare { master points } {
+  lassign [nearest_spare $master $points] best best_distance
+  if { $best eq {} } {
+    error "eco_metal: no free $master left"
   }
   set list [dict get $::spares $master]
   set index [lsearch -exact $list $best]

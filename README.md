@@ -188,9 +188,9 @@ three filter lanes, the patched bench of release 1.2's ECO on the patched RTL (`
 global placement with its checks, `signoff run --early` on the placed database, and the floorplan check's
 self-test. It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to GDS (`make finish`), three repair
-rounds on the routed database (`make eco` from the sign-off run's own extraction of it, then `make eco2`
-and `make eco3`, doc/floorplan.rst), then the hand-off views from a parasitics-only sign-off run, then
+`make signoff` rebuilds everything from a clean checkout: the flow to GDS (`make finish`), four repair
+rounds on the routed database (`make eco` from the sign-off run's own extraction of it, then `make eco2`,
+`make eco3` and `make eco4`, doc/floorplan.rst), then the hand-off views from a parasitics-only sign-off run, then
 `signoff run signoff/tpp.toml` on the last round's database, which holds the built abstract and pin order to
 views/, then the power breakdown and the project's own checks. It then makes release 1.2's metal-only ECO on
 that database (`make eco-sources`, `make eco-synth`, `make eco-metal`), keeps the base's views in
@@ -220,7 +220,7 @@ The project's own checks are:
 Each has a `-selftest` target (or, for the floorplan check, `check-floorplan-selftest`) that must see it
 fail on a broken input, except the two clock reports, which only report. Other targets: `make bench`,
 `make bench-lanes3`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
-`make eco`, `make eco2`, `make eco3`, `make eco-sources`, `make eco-bench`, `make eco-synth`, `make eco-metal`
+`make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco-sources`, `make eco-bench`, `make eco-synth`, `make eco-metal`
 (doc/integration.rst, Spare cells and metal-only ECOs), `make spare-map` (doc/spare_map.rst), `make
 spare-picture`, `make density-report` (the kit's density rules on the block alone), `make groute` (trial global
 route), `make power-estimate` (workload
