@@ -342,8 +342,8 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
        every later read returns 0xFFFF (:doc:`interface`). The ECO builds the flag from four NAND4 and a NOR4
        into a NOR2B ahead of the gate's enable pin, with a spare buffer on each new net over 100 um.
      - bench run ``saturation`` (reads placed in the very cycle of the last increment of each counter, on RTL
-       and on the ECO's gate netlists in runs 33 and 36); equivalence of the edited netlist with the new RTL
-       (runs 33 and 36)
+       and on the ECO's gate netlists in runs 33, 36 and 37); equivalence of the edited netlist with the new RTL
+       (runs 33, 36 and 37)
    * - DR-35
      - An increment in the same cycle as a read. The read samples the counter at a fixed clk cycle after the
        access is posted; if the counter were cleared on read, that cycle's increment would be lost.
@@ -367,8 +367,8 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - high
      - The ECO gates only the ``GATE`` pin. ``SCE`` stays on ``scan_en``, which opens every gate in shift.
      - scan shift simulation through all eight chains of the ECO's final netlist (``make scan-sim``, step
-       eco-scan-shift of ``make signoff``, passed in run 36) and the ECO's sign-off timing in the shift mode (run
-       36: only the base's hold miss at one scan input)
+       eco-scan-shift of ``make signoff``, passed in runs 36 and 37) and the ECO's sign-off timing in the
+       shift mode (run 37: hold +0.088 ns, setup +2.928 ns)
    * - DR-38
      - The first cycle after each reset. After rst_n the counters are 0 and the full flags low, so the gates
        follow their old enables; a row, a pretrigger or a decision in the first cycle after release must
@@ -385,8 +385,8 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - high
      - The ECO routes every net whose pins changed, tie nets included, and stops if any net is left unrouted.
        An undriven input reads 0 in equivalence, so a lost tie fails there.
-     - equivalence of the edited netlist with the new RTL (runs 33 and 36); ``design_is_routed`` in
-       flow/eco_metal_route.tcl; the ECO's sign-off LVS and routing checks (run 36)
+     - equivalence of the edited netlist with the new RTL (runs 33, 36 and 37); ``design_is_routed`` in
+       flow/eco_metal_route.tcl; the ECO's sign-off LVS and routing checks (runs 36 and 37)
    * - DR-40
      - The change made by editing rtl/ in place. ``make`` would then rebuild a base with the new function and its
        own placement, and the ECO would have no frozen database to start from.
@@ -394,8 +394,8 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - rtl/, tb/ and the base's scripts are unchanged. The change is eco/saturating_counters_rtl.patch, which
        ``make eco-sources`` applies to a copy in build/eco/src, and ``make eco-synth`` synthesises the copy
        for the ECO's ``files.synth``.
-     - ``make signoff`` builds the base from rtl/ and the ECO from the patched copy (run 36 ran both from a
-       clean checkout; run 34 was stopped before the ECO; run 33 tried the ECO)
+     - ``make signoff`` builds the base from rtl/ and the ECO from the patched copy (runs 36 and 37 ran both
+       from a clean checkout, and run 37 is release 1.2; run 34 was stopped before the ECO; run 33 tried it)
    * - DR-41
      - The saturation test in a bench of its own. The locked bench cannot change, and sign-off runs only the
        design's bench, so a separate bench would never run at a release.
@@ -403,8 +403,8 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - eco/saturating_counters_tb.patch adds ``+test=saturation`` to a copy of the locked bench, and the ECO's
        design.json adds that run to the bench's list, so the ECO's sign-off runs it on RTL and on its final
        netlist. The locked bench stays unchanged and passes on the base.
-     - CI (``make eco-bench``); gate simulation of the ECO's netlists (runs 33 and 36); the ECO's sign-off
-       bench, 15 items (run 36)
+     - CI (``make eco-bench``); gate simulation of the ECO's netlists (runs 33, 36 and 37); the ECO's sign-off
+       bench, 15 items (runs 36 and 37)
    * - DR-42
      - A project script as the check that the change is metal-only. It would be the project's own copy of a
        check that sign-off makes.
@@ -412,12 +412,12 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - ``signoff/tpp_eco.toml`` has a ``[frozen]`` table whose start is the base's final database and which
        keeps the base layers, pins, pin order and outline, and goals of zero cells added, removed, resized and
        moved. flow/eco_metal.tcl also stops before routing if any instance changed.
-     - ECO sign-off, frozen check and goals (runs 33 and 36)
+     - ECO sign-off, frozen check and goals (runs 33, 36 and 37)
    * - DR-43
      - Spares set dont_touch before their supplies are connected. ``global_connect`` skips dont_touch instances,
        so every spare would be left without VDD and VSS.
      - high
      - flow/spares.tcl runs ``global_connect`` first, stops if a spare has an open supply pin, and only then
        sets the spares and their tie nets dont_touch.
-     - ``FLW-933`` in flow/spares.tcl (runs 33, 34 and 36); sign-off grid and LVS of the base with spares
-       and of the ECO (run 36)
+     - ``FLW-933`` in flow/spares.tcl (runs 33, 34, 36 and 37); sign-off grid and LVS of the base with spares
+       and of the ECO (runs 36 and 37)

@@ -219,7 +219,10 @@ only sites that the design left free. Placed ahead of the detailed placer instea
 lane 0's critical logic apart around clusters 1, 9 and 24, and the base missed setup by about 2 ns there
 (runs/r34_release_candidate.rst). With free sites only, the routed flow database reads -0.558 ns before the
 repair rounds, against -0.876 ns in run 34 and -0.539 ns for release 1.1 (runs/r35_spares_free_sites.rst).
-The figures above for 29 clusters are run 33's; run 35's placement gives 32 clusters, 672 spares and 192 ties.
+The figures above for 29 clusters are run 33's. From run 35 on the placement gives 32 clusters, 608 spare
+gates, 64 diodes and 192 tie cells, and so does release 1.2 (run 37), whose base signs off at +0.073 ns after
+four repair rounds (runs/r37_release.rst). No cluster lies within 100 um of the three counters that release
+1.2's ECO changes; its nearest NAND4s are 130 um away, and it took 12 from seven clusters up to 360 um away.
 
 The spares' supply pins are connected by ``global_connect`` before they are set dont_touch, because
 ``global_connect`` skips dont_touch instances. The stage stops if any spare is left without a supply. The

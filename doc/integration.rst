@@ -4,9 +4,11 @@ Integration notes
 
 ``tpp`` is delivered as a flat hard macro in IHP SG13G2 with its own power grid, six SRAMs and eight scan
 chains. This page gives what the chip needs to place, power, clock, time and test it. Ports and registers
-are in :doc:`interface`, the floorplan in :doc:`floorplan`. The signed-off release is 1.1 (commit d0e85db,
-run 31). Figures that name run 25 are release 1.0's (commit 8ed8302) and were not measured again for 1.1; the
-pins, outline and abstract are the same in both.
+are in :doc:`interface`, the floorplan in :doc:`floorplan`. The signed-off release is 1.2 (commit fe4ebd5,
+run 37): the base and the metal-only ECO on it, whose database is the one to hand off (the views of
+``make signoff`` are built from it). Figures that name run 25 are release 1.0's (commit 8ed8302) and those
+that name run 31 release 1.1's (commit d0e85db); they were not measured again unless run 37 is named. The
+pins, outline and abstract are the same in all three releases.
 
 Outline and pins
 ================
@@ -276,23 +278,26 @@ Left to the chip
 Spare cells and metal-only ECOs
 ===============================
 
-From release 1.2 the base layers carry 551 spare gates and 58 antenna diodes in 29 clusters, with 174 tie
-cells, so that a fix after mask release needs new metal and via masks only. Their mix and placement are
+From release 1.2 the base layers carry 608 spare gates and 64 antenna diodes in 32 clusters, with 192 tie
+cells (run 37), so that a fix after mask release needs new metal and via masks only. Their mix and placement are
 derived in :doc:`floorplan` (Spare cells), and :doc:`spare_map` lists every cluster with the spares that release
 1.2's ECO used. Every spare input sits on a tie cell and every spare output is open. The spares, their ties
 and the tie nets are dont_touch in the database, so repair leaves them alone.
 
-Release 1.2's saturating counters are made this way (tried in run 33, not yet signed off), and the same
-procedure serves a later fix:
+Release 1.2's saturating counters are made this way (signed off in run 37: 33 spares used, 110 nets
+changed, 0 cells added, removed, resized or moved), and the same procedure serves a later fix:
 
 #. The RTL and bench change is a patch in eco/ that ``make eco-sources`` applies to copies of rtl/ and tb/
    in build/eco/src, with a design.json naming the copies and any new bench run. rtl/, tb/ and the base's
    scripts stay unchanged, so ``make`` still rebuilds the base. ``make eco-bench`` runs the patched bench on
    the patched RTL, and ``make eco-synth`` synthesises the copy for equivalence.
 #. A script on the base's final database makes the edit (``flow/eco_metal.tcl``). It finds the nets by
-   query, from register names and clock-gate pins, takes the nearest free spare of each kind, moves its
-   inputs from their ties to the signals and connects its output. An input that is not needed stays on its
-   tie. The script stops if any instance was added, removed, moved or resized.
+   query, from register names and clock-gate pins, takes free spares by distance (for an AND tree, the NOR4
+   nearest the registers, then each NAND4 nearest its registers and the NOR4; the change whose path goes on
+   through logic first), moves their inputs from their ties to the signals and connects their outputs. An
+   input that is not needed stays on its tie. Each new net longer than 100 um gets a free buffer of its
+   driver's cluster if one stands within 80 um. The script stops if any instance was added, removed, moved
+   or resized.
 #. Routing keeps every other net's guides. A global route of every net gives the router its usage, the
    edits run inside an incremental window, the wires of every net whose pins changed (the spares' tie nets
    included) are taken off, and every other net gets its own guides back. The detailed router then routes
@@ -461,13 +466,14 @@ power-sources``, ``make clock-report``, ``make clock-report-final``, ``make scan
 ``make four-state`` and its self-test, and ``make views`` with ``views-check`` and its self-test passed on that
 database. The repository has no release tags; the README's releases table names each release's commit and run.
 
-Release 1.2 is not signed off. Run 33 placed the spares and tried the metal-only ECO on a base before its
-repair rounds: the frozen layers, equivalence with the new RTL's synthesis and the patched bench on both gate
-netlists passed, and timing, power, DRC and LVS were not judged (runs/r33_eco_trial.rst). Run 34, the release
-candidate, found the base missing setup by about 2 ns in filter lane 0 after its first repair round
-(runs/r34_release_candidate.rst), so neither the base nor the ECO of release 1.2 has a sign-off run yet. Run 35 moved the spares into free
-sites after detailed placement and judged the routed base only (runs/r35_spares_free_sites.rst). The
-density figures above are run 33's base GDS.
+Release 1.2: run 37 (``make signoff`` from a clean checkout of commit fe4ebd5, built from scratch, then
+``signoff run --record`` and ``signoff run --release`` of ``signoff/tpp.toml`` on the base's database and of
+``signoff/tpp_eco.toml`` on the ECO's) signed off both with the ``signoff`` command in the functional and
+shift modes at the slow, typical and fast corners (SIGNOFF PASS for ``tpp`` and for ``tpp_eco``). The ECO's
+run includes the ``[frozen]`` check against the base's final database. Inside the same ``make signoff``, the
+project's checks above passed on the base, and the power breakdown, the floorplan check and the scan shift
+simulation on the ECO; the views were built from the ECO's database. Runs 33 to 36 and 38 led there
+(runs/). The density figures above are from run 33's base GDS and were not measured again on run 37's.
 
 Not run: the kit's extra DRC rules and density, the stricter antenna deck on the nets across the SRAM
 edges, dynamic IR drop and electromigration, and any timing of the models inside a chip. The models were

@@ -38,3 +38,4 @@ r34,4031405,2,release 1.2 candidate: make signoff from scratch; base first round
 r35,f92db90+runs/r35_spares_free_sites.patch,2,flow only with the spares placed into free sites after detailed placement (design cells locked); routed base on sign-off extraction -0.558 ns setup (run 34: -0.876); detailed route 1126 s; rounds and sign-off not run,-0.558,-5.32,,,,,r35_spares_free_sites.rst
 r36,6ff3a0a,2,make signoff from scratch (24 of 26 steps): base after three rounds SIGNOFF FAIL on setup -0.0235 ns (bist_en to BIST pin gate 14; the rounds timed the port from the flow's reference register) and hold -0.009 ns (a scan input) and the record; ECO on it: frozen equiv gatesim goals passed; setup -1.243 ns at decision_ignored_count[15] through spares 410 um apart,-0.0235,,-0.009,0,0,984840,r36_make_signoff.rst
 r38,fe4ebd5 (A); fe4ebd5+runs/r38_eco_step_first.patch (B),2,ECO trials on run 36's third-round database with the spares chosen tree by tree and buffers on long new nets: decision_ignored_count setup +0.084 ns (A) and +0.452 ns (B) against run 36's -1.243 ns; only the base's own misses fail (-0.023 ns bist_en; hold -0.009 ns); parasitics and slack only,-0.0231,,-0.009,,,,r38_eco_trials.rst
+r37,fe4ebd5,2,release run v1.2: make signoff from scratch (26 of 27 steps; base FAIL only on the pending row tpp:slack and the record; ECO OPEN on its record row) then --record and --release of tpp and tpp_eco on the same databases: SIGNOFF PASS tpp 31 passed and tpp_eco 32 passed; base 35.932 mW setup +0.0733 ns hold +0.087 ns; ECO 35.937 mW setup +0.0720 ns hold +0.088 ns with 33 spares and frozen 0 changes,0.0733,0.00,0.087,0,0,986311,r37_release.rst

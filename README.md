@@ -16,40 +16,35 @@ with their two position tables the centre and south-east, and the fit register f
 north-east, below the candidate and readout pins on the north edge. The ADC rows enter on the south edge.
 Black marks buffers that the flow added at the top level.
 
-**Status: release 1.1 is signed off.** Run 31 (runs/r31_release.rst) ran `make signoff` once on a clean
-checkout of commit d0e85db, built from scratch. All 17 of its steps passed, and its sign-off step gave
-SIGNOFF OPEN with one open item, the pending row that release 1.1 moves the recorded figures. `signoff run
---record` on the same database renewed runs/signoff.csv, the row was removed (signoff/pending is empty), and
-`signoff run --release` on the same database gave SIGNOFF PASS for `tpp` in both modes: 31 checks passed,
-the record check, the die-area goal, the 56 mW power goal and the rebuilt abstract and pin order among
-them, none open. `tpp` is the only level, so the command's timing is the flat timing of the block. The
-workload power at the typical corner is 35.763 mW (release 1.0: 74.58 mW). Setup is met by +0.027 ns at the
-slow corner and hold by +0.086 ns at the fast corner.
+**Status: release 1.2 is signed off, base and ECO.** Run 37 (runs/r37_release.rst) ran `make signoff` once on
+a clean checkout of commit fe4ebd5, built from scratch, in 148 minutes. 26 of its 27 steps passed. The one
+that failed was the base's sign-off step, on two items that the release steps retire: `tpp` read SIGNOFF FAIL
+on the record (one figure moved by release 1.2) and on the pending row `tpp:slack`, under which nothing failed
+any more, and `tpp_eco` read SIGNOFF OPEN on its `record` row alone. `signoff run --record` on each
+configuration renewed runs/signoff.csv, both rows were removed (signoff/pending is empty), and `signoff run
+--release` on the same databases gave SIGNOFF PASS for `tpp` (the base) and for `tpp_eco` (the ECO), in both
+modes and at every corner, with nothing open. The ECO's `[frozen]` check found 0 changes to the base layers,
+pins, pin order and outline against the base's final database, and its goals 0 cells added, removed, resized
+or moved.
 
 | Release | Commit | Run |
 |---|---|---|
 | 1.0 | 8ed8302 | r25 |
 | 1.1 | d0e85db | r31 |
+| 1.2 | fe4ebd5 | r37 (base and ECO) |
 
-**Release 1.2 is in progress and not signed off.** It puts 551 spare gates, 58 antenna diodes and 174 tie
-cells in 29 clusters into the base layers (flow/spares.tcl, doc/floorplan.rst), and makes OVERRUNS,
-PRETRIG_IGNORED and DECISION_IGNORED saturate at 0xFFFF by a metal-only ECO on the base's final database
-(`make eco-metal`, doc/integration.rst). rtl/ and tb/ still build the base, whose counters wrap as in release
-1.1; the change is a patch in eco/ on copies of them, signed off under signoff/tpp_eco.toml with a `[frozen]`
-table against the base's final database. Run 33 (runs/r33_eco_trial.rst) tried the ECO on a base before its
-repair rounds: 21 spares and 4 spare diodes used, no cell added, removed, resized or moved, 148 nets rerouted,
-and the frozen layers, equivalence with the new RTL's synthesis and the patched bench on both gate netlists
-passed. Run 34 (runs/r34_release_candidate.rst), `make signoff` from scratch at
-4031405, found the base missing setup after its first repair round: sign-off's extraction read -2.155 ns at
-`ped_sample` of filter lane 0, and the second round reached -1.807 ns. Three spare clusters stand in that
-path's region, and two of them were spread there by legalisation over rows that were already full, so the
-lane's logic was pushed apart and its routing crowded (9,922 violations at the start of the first round's
-detailed route, against 21 minutes for the whole round in run 31). The run was stopped in its second round;
-the ECO on a repaired base, both sign-off runs and the release steps were not reached. Run 35
-(runs/r35_spares_free_sites.rst) placed the spares after detailed placement into free sites only, with every
-design cell locked, and its routed flow database reads -0.558 ns before the repair rounds (run 34: -0.876 ns,
-release 1.1: -0.539 ns); that placement is committed, and its repair rounds, sign-off and ECO have not run. The
-miss stands in signoff/pending. Release 1.1 below remains the signed-off release.
+Release 1.2 puts 672 spare gates and diodes and 192 tie cells in 32 clusters into the base layers
+(flow/spares.tcl, doc/floorplan.rst, doc/spare_map.rst), and makes OVERRUNS, PRETRIG_IGNORED and
+DECISION_IGNORED saturate at 0xFFFF by a metal-only ECO on the base's final database (`make eco-metal`,
+doc/integration.rst). rtl/ and tb/ still build the base, whose counters wrap as in release 1.1; the change
+is a patch in eco/ on copies of them, signed off under signoff/tpp_eco.toml. The ECO used 33 of the 672
+spares (12 NAND4, 3 NOR4, 4 NOR2B, 1 AND2, 1 A21O, 7 buf_8, 5 buf_2), changed the pins of 110 nets and
+routed them in 354 s with no violation and no antenna fault; the wire grew by 14.1 mm (0.34%) and the
+workload power by 0.005 mW. The base's setup is +0.073 ns and the ECO's +0.072 ns, both at filter lane 0's
+`lin_sample[4]`; the saturating counters' own paths keep +0.157 ns at worst (DECISION_IGNORED). The base
+needed a fourth repair round (`make eco4`) after run 36 found it 0.023 ns short at `bist_en`'s clock-gate
+enables, and the ECO a choice of spares tree by tree after run 36 found it 1.243 ns short at
+DECISION_IGNORED (runs/r36_make_signoff.rst, runs/r38_eco_trials.rst).
 
 Release 1.1 keeps release 1.0's function, pins and outline, and takes 52% less power. It adds clock gates on
 the registers that only hold (configuration registers and tables, BIST pin registers, the ADC row, SRAM
@@ -61,39 +56,47 @@ vectors are release 1.0's, locked, and pass; the committed LEF abstract and pin 
 runs/r30_make_signoff.rst) found the misses on the way: port skew, then setup in filter lane 0, clock-pin
 slew at moved port registers and an abstract obstruction one track wider than release 1.0's.
 
-`make signoff` runs the flow and three post-route repair rounds: `make eco` from sign-off's own extraction,
-`make eco2` (gate sizing, pin swaps and buffers beside slow clock pins) and `make eco3` (useful skew at
+`make signoff` runs the flow and four post-route repair rounds: `make eco` from sign-off's own extraction,
+`make eco2` (gate sizing, pin swaps and buffers beside slow clock pins), `make eco3` (useful skew at
 registers still below the setup margin, then sizing of the cells that a query picks from the worst paths on
-sign-off's extraction), then builds the hand-off views and runs the sign-off and the project's checks.
-Release 1.0's record (run 25) showed the command repeats stage for stage from a clean checkout.
+sign-off's extraction) and `make eco4` (port budgets set again on sign-off's extraction, then sizing and hold
+repair), then builds the hand-off views and runs the sign-off and the project's checks on the base, and
+then makes, signs off and checks the ECO. Release 1.0's record (run 25) showed the command repeats stage for
+stage from a clean checkout, and runs 36 and 37 gave the same routed flow database (stage checksum
+c79c2bb33083cf0f9d1e) and the same three first rounds.
 
 ## Targets
 
-Figures come from run 31, the release run of 1.1 (runs/r31_release.rst: `make signoff` from scratch at
-d0e85db, then `--record` and `--release` on the same database), unless another run is named.
+Figures come from run 37, the release run of 1.2 (runs/r37_release.rst: `make signoff` from scratch at
+fe4ebd5, then `--record` and `--release` of each configuration on the same databases), unless another run is
+named. The base is the design that rtl/ and flow/ build, signed off under signoff/tpp.toml; the ECO is that
+database with release 1.2's saturating counters made in metal, signed off under signoff/tpp_eco.toml.
+Release 1.1's figures (run 31) are in runs/r31_release.rst.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Base (r37) | ECO (r37) |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.027 ns (u_config/cfg_ped[147] to filter lane 0's ped_sample[7]); typical +1.274 ns, fast +1.932 ns | r31 |
-| hold, every corner | 0 | slow +0.269 ns, typical +0.147 ns, fast +0.086 ns (u_cluster/hit0_left[6] to u_hit_lane0/g_queue[3].behind[10]) | r31 |
-| recovery, removal | 0 | recovery +3.328 ns, removal +0.185 ns at worst | r31 |
-| APB clock, scan shift | 25 ns, 40 ns | met; shift mode at the slow corner: setup +2.743 ns, recovery +3.628 ns | r31 |
-| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.431 ns at worst, output hold +0.160 ns) | r31 |
-| port skew | 0.5 ns | 0.382 ns at the slow corner (u_bist/sram_din[41]); 0.225 ns typical, 0.182 ns fast | r31 |
-| clock-pin slew, typical | 150 ps | 115.8 ps (u_event_buffer/fifo[235]) | r31 |
-| slew, capacitance, fanout | Liberty's, 8 | none over at any corner | r31 |
-| antenna | kit's rules | none over | r31 |
-| DRC, LVS | clean | DRC main rules clean (590 rules; extra rules not run); LVS clean, 206,170 instances | r31 |
-| static IR drop | 3% per rail | VDD 2.4 mV (0.200%), VSS 9.14 mV (0.761%), fed from an assumed chip grid at 200 um | r31 |
-| outline | about 2:1, die at most 2,081,000 um2 | die 2,029.28 x 1,025.48 um (2,080,986 um2), core 2,009.28 x 1,005.48 um, unchanged from 1.0 | r31 |
-| pins and abstract | release 1.0's | views/tpp.lef and views/tpp_pins.csv equal the built views | r31 |
-| starting utilization | 56% | 56.18% of the frozen core at RTL freeze; 54.95% for release 1.1's netlist at floorplan, 69.89% after routing and repair | r18; r31 |
-| row interval | at most 12 cycles | 12 | r31 |
-| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | r31 |
-| cells | about 33,000 (estimate) | 45,739 cells after synthesis with FILTER_LANES = 2 (42,751 logic cells; 52,839 with 3 lanes in r01); 56,380 cells placed in the final database | r31 |
-| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 35.763 mW (release 1.0: 74.58 mW, r25) | r31 |
-| clk insertion delay | none set | registers 1.48 to 3.15 ns at the slow corner (free branches mean 1.74 ns, behind gates 2.78 ns); 0.60 to 1.29 ns at the fast | r31 |
-| global-route overflow | none | 0; detailed routing 0 violations | r31 |
+| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.073 ns (filter lane 0's raw_sample[5] to lin_sample[4]); typical +1.285 ns, fast +1.924 ns | +0.072 ns (the same path); typical +1.285 ns, fast +1.924 ns; the counters' own paths +0.157 ns at worst |
+| hold, every corner | 0 | slow +0.300 ns, typical +0.163 ns, fast +0.087 ns (u_config/bus_wdata[8] to cfg_threshold[8]) | slow +0.300 ns, typical +0.163 ns, fast +0.088 ns (the same path) |
+| recovery, removal | 0 | recovery +3.364 ns, removal +0.210 ns at worst | recovery +3.361 ns, removal +0.210 ns |
+| APB clock, scan shift | 25 ns, 40 ns | met; shift mode at the slow corner: setup +2.928 ns, recovery +3.589 ns | the same |
+| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.434 ns at worst, output hold +0.197 ns) | met (+1.434 ns, +0.197 ns) |
+| port skew | 0.5 ns | 0.394 ns at the slow corner (u_bist/sram_din[41]); 0.229 ns typical, 0.141 ns fast | 0.394 ns; 0.229 ns typical, 0.141 ns fast |
+| clock-pin slew, typical | 150 ps | 117.7 ps (u_hit_lane0/term_xx[7]) | 117.7 ps |
+| slew, capacitance, fanout | Liberty's, 8 | none over at any corner | none over |
+| antenna | kit's rules | none over | none over |
+| DRC, LVS | clean | DRC main rules clean (590 rules; extra rules not run); LVS clean, 204,583 instances, 57,626 nets | DRC main rules clean; LVS clean, 204,583 instances, 57,626 nets |
+| static IR drop | 3% per rail | VDD 1.15 mV (0.096%), VSS 9.09 mV (0.758%), fed from an assumed chip grid at 200 um | VDD 0.096%, VSS 9.10 mV (0.758%) |
+| outline | about 2:1, die at most 2,081,000 um2 | die 2,029.28 x 1,025.48 um (2,080,986 um2), core 2,009.28 x 1,005.48 um, unchanged from 1.0 | unchanged (frozen: 0 changes) |
+| pins and abstract | release 1.0's | views/tpp.lef and views/tpp_pins.csv equal the built views | equal; frozen pins and pin order: 0 changes |
+| metal-only change | no cell added, removed, resized or moved | | 0, 0, 0, 0; frozen base layers: 0 changes; 33 spares used |
+| starting utilization | 56% | 56.18% of the frozen core at RTL freeze (r18); 70.33% after routing and repair, spares included | 70.33% |
+| row interval | at most 12 cycles | 12 | 12 |
+| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | 36, 37 worst |
+| cells | about 33,000 (estimate) | 45,739 cells after synthesis with FILTER_LANES = 2 (42,751 logic cells; 52,839 with 3 lanes in r01); 57,322 cells placed in the final database, spares and ties included | 45,812 cells in the new RTL's synthesis; 57,322 placed, as the base |
+| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 35.932 mW (release 1.1: 35.763 mW, r31; release 1.0: 74.58 mW, r25) | 35.937 mW |
+| clk insertion delay | none set | registers 1.43 to 3.09 ns at the slow corner (free branches mean 1.72 ns, behind gates 2.74 ns); 0.58 to 1.27 ns at the fast | mean arrival 2.382 ns slow, 0.974 ns fast, as the base |
+| global-route overflow | none | 0; detailed routing 0 violations | ECO route 0 violations |
+| saturation of OVERRUNS, PRETRIG_IGNORED, DECISION_IGNORED | at 0xFFFF, DECISION_IGNORED's step of two included | wrap at 16 bits (release 1.1's function) | bench run `saturation` passes on the new RTL and on both gate netlists; the edited netlist is proved equal to the new RTL's synthesis |
 
 Coverage over all runs of the bench: 99.45% of lines and 98.09% of branches. Mutants: 27 of 30, 18 of 20 in
 control logic; the five survivors change no output for any legal input (runs/r13_post_route_repair.rst).
@@ -101,9 +104,6 @@ The cell count is 39% over the 33,000 estimate with two filter lanes, the smalle
 nothing was padded or cut (runs/r01_synthesis.rst).
 
 ## Checks not run or not passed
-
-- Release 1.2: no sign-off run of the base or of the ECO on a repaired base. Run 34 stopped after the base
-  missed setup; run 33's ECO trial ran only lock, design, structure, equiv, frozen and gatesim.
 
 - The kit's extra DRC rules (`extra_rules = false`): their first part had not ended after 78 minutes in
   run 11. Density was not checked, and the block carries no metal fill.
@@ -116,16 +116,21 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 
 ## Known weaknesses
 
-- Release 1.2's base missed setup by about 2 ns in filter lane 0 in run 34, where the spare clusters had
-  pushed the design's cells aside. The committed placement puts them into free sites only (run 35), which
-  brought the routed base back to release 1.1's starting slack; it has not been through the repair rounds
-  and sign-off. The cover still counts registers and not how full a bin is.
-- The ECO's spare choice is greedy, counter by counter: DECISION_IGNORED's NAND4s came from clusters 10 and
-  24, 350 um from its registers, because the nearer ones were taken, and four of the long new nets needed a
-  spare diode (run 33).
+- No spare cluster lies within 100 um of the three counters in u_config: the greedy cover counts registers
+  within 200 um and not how many spares a change near them needs. Release 1.2's ECO took 12 NAND4 from seven
+  clusters 130 to 360 um away, with spare buffers on the long new nets. The cover also counts registers and
+  not how full a bin is.
+- The ECO's spares are chosen tree by tree and gate by gate, by distance, not by timing. In run 37
+  DECISION_IGNORED's step gates took their spares after its full flag's gates had used cluster 17's NOR2B and
+  buffers, so the step's A21O drives its loads 124 um unbuffered; its counter keeps +0.157 ns. Taking the
+  step gates first gave +0.452 ns in a trial on run 36's base (runs/r38_eco_trials.rst,
+  runs/r38_eco_step_first.patch); that order is not in the release.
 - The ECO does not hold the other nets' wiring: in run 33 the detailed router moved about 50 neighbours
-  besides the 95 nets that the change touched (148 rerouted in all). Only a sign-off run on a repaired base
-  can show what that costs; none has run yet.
+  besides the nets that the change touched. Run 37's sign-off of the ECO is the check of what that costs:
+  setup moved from +0.073 to +0.072 ns and hold from +0.087 to +0.088 ns.
+- The fourth repair round exists because the rounds time the ports from the reference registers that the
+  flow picked after the tree, while sign-off picks them on its own extraction; only the fourth round picks
+  them again (doc/floorplan.rst, Post-route repair).
 - The greedy cover puts a few clusters 50 um apart, and registers inside the event-buffer column are up to
   565 um from a cluster.
 - The saturation test (eco/saturating_counters_tb.patch) does not wrap EVENTS, drives each counter by one
@@ -135,8 +140,10 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 - In runs 33 and 34 the same inputs at 12 threads gave different global-route checksums and equal routed
   databases.
 
-- The margins are thin: setup +0.027 ns at the slow corner, at a `ped_sample` register of filter lane 0,
-  after twenty stages of logic from `lin_select`, and hold +0.086 ns at the fast corner. Without latency
+- The margins are thin: setup +0.073 ns at the slow corner in release 1.2's base (+0.072 ns in the ECO), at
+  `lin_sample[4]` of filter lane 0, and hold +0.087 ns at the fast corner; in release 1.1 setup was
+  +0.027 ns at a `ped_sample` register of the same lane, after twenty stages of logic from `lin_select`. The
+  third round delayed all eleven `ped_sample` registers of that lane in run 37 (3 or 4 buf_2 each). Without latency
   balancing the free-running registers are clocked up to 1.2 ns apart, and this path's capture clock came
   0.13 ns early (runs/r30_make_signoff.rst). The third round delays the clock of such a register by a chain
   of buf_2 (five in run 31); sizing on that path had bought less after routing than the round's own timing
@@ -198,9 +205,11 @@ build/views-base, builds the hand-off views again from the ECO's database, and r
 signoff/tpp_eco.toml` on it with the power breakdown, the floorplan check and the scan shift of the ECO's
 netlist. Each step prints one line (scripts/signoff.sh). The flow and the repair rounds run
 at 12 threads and the sign-off run at 8 jobs; the thread counts are pinned because the router's result
-follows them. In run 30, alone on a 15-core machine, the flow took 31 minutes (detailed routing 20), the
-three rounds 21, 12 and 9, the views 3, the sign-off run 9 and the project's own checks 4, 89 minutes in
-all; run 31, which shared the machine for part of its time, took 100 minutes. The sign-off
+follows them. In run 37, on a 15-core machine that it shared for part of its time (a trial
+at three threads, a CI rehearsal, and from its ECO part on the base's `--record` run at 4 jobs), the flow took 32 minutes (detailed routing 18), the four rounds 18, 17, 17 and 13,
+the base's views 5, its sign-off run 11 and the project's own checks 6; the ECO part took 29 minutes
+(synthesis 1, `make eco-metal` 11, views 4, sign-off 11, checks 2), 148 minutes in all. Each `--record` and
+`--release` run takes about 10 minutes more. The sign-off
 configuration leaves out the kit's extra DRC rules (`extra_rules = false`): run on one core, their first
 part had not ended after 78 minutes in run 11.
 
