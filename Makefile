@@ -406,62 +406,30 @@ four-state-selftest:
 signoff:
 	bash scripts/signoff.sh
 
-.PHONY: eco-sources eco-bench eco-synth eco-metal spare-map density-report spare-picture
+.PHONY: saturation-bench spare-map density-report spare-picture
 
-# Release 1.2's change of function is a patch on copies of rtl/ and tb/, so that rtl/, tb/ and the flow still
-# build the base. The copy's design.json names the patched files and adds the saturation test to the bench.
-ECO_SOURCES = build/eco/src
-ECO_PATCHES = eco/saturating_counters_rtl.patch eco/saturating_counters_tb.patch
+# The saturation test of OVERRUNS, PRETRIG_IGNORED and DECISION_IGNORED is a patch on a copy of the locked bench,
+# which stays as it is; the copy's design.json names the project's RTL and the patched bench and runs the test
+# beside the bench's own.
+SATURATION = build/saturation
 
-eco-sources:
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+saturation-bench:
+	rm -rf $(SATURATION)
+	mkdir -p $(SATURATION)/src
+	cp -r tb $(SATURATION)/src/
+	patch -s -p1 -d $(SATURATION)/src < tests/saturating_counters_tb.patch
 	python3 -c "import json; d = json.load(open('design.json')); \
-		d['files'] = ['$(ECO_SOURCES)/' + f for f in d['files']]; \
-		d['bench']['files'] = ['$(ECO_SOURCES)/' + f for f in d['bench']['files']]; \
+		d['bench']['files'] = ['$(SATURATION)/src/' + f for f in d['bench']['files']]; \
 		d['bench']['plusargs'].append('+test=saturation'); \
-		json.dump(d, open('build/eco/design.json', 'w'), indent=2)"
+		json.dump(d, open('$(SATURATION)/design.json', 'w'), indent=2)"
+	signoff run signoff/tpp.toml -D design=$(SATURATION)/design.json --only design,bench -j $(NUM_CORES) \
+		--out build/signoff/saturation-bench
 
-eco-bench: eco-sources
-	signoff run signoff/tpp_eco.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/eco-bench
-
-# The new RTL's synthesis, for equivalence of the edited netlist (signoff/tpp_eco.toml, files.synth)
-ECO_WORK_HOME = $(CURDIR)/build/eco/flow
-ECO_VERILOG = $(addprefix $(CURDIR)/$(ECO_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-
-eco-synth:
-	for file in $(ECO_VERILOG); do test -f $$file || { echo "eco-synth: $$file is missing (make eco-sources)"; exit 1; }; done
-	rm -rf $(ECO_WORK_HOME)
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK_HOME) \
-		FILTER_LANES=$(FILTER_LANES) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(ECO_VERILOG)" synth
-	test -f $(ECO_WORK_HOME)/results/ihp-sg13g2/tpp/base/1_2_yosys.v
-
-# The metal-only ECO on the base's final database (flow/eco_metal.tcl, flow/eco_metal_route.tcl), written as
-# the metal variant, from which the flow's final report and GDS steps go on
-METAL_FROM ?= eco4
-METAL_SOURCE = $(WORK_HOME)/results/ihp-sg13g2/tpp/$(METAL_FROM)
-METAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/metal
-
-eco-metal:
-	test -f $(METAL_SOURCE)/6_final.odb
-	rm -rf $(METAL_RESULTS) $(subst /results/,/logs/,$(METAL_RESULTS)) $(subst /results/,/reports/,$(METAL_RESULTS)) \
-		$(subst /results/,/objects/,$(METAL_RESULTS))
-	TPP_ECO_FROM=$(METAL_SOURCE) $(ORFS) FLOW_VARIANT=metal CORNERS="$(ECO_CORNERS)" \
-		run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal
-	test -f $(METAL_RESULTS)/6_0_eco_metal.odb
-	TPP_ECO_FROM=$(METAL_SOURCE) $(ORFS) FLOW_VARIANT=metal CORNERS="$(ECO_CORNERS)" \
-		run RUN_SCRIPT=$(CURDIR)/flow/eco_metal_route.tcl RUN_LOG_NAME_STEM=6_0_eco_metal_route
-	test -f $(METAL_RESULTS)/6_1_fill.odb
-	cp $(METAL_SOURCE)/6_final.sdc $(METAL_RESULTS)/6_1_fill.sdc
-	cp $(METAL_SOURCE)/6_final.sdc $(METAL_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=metal do-6_report
-	$(ORFS) FLOW_VARIANT=metal do-gds
-	test -f $(METAL_RESULTS)/6_final.gds
+# the final database of the last repair round
+FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/eco4
 
 # doc/spare_map.rst from a final database; SPARE_RUN names the run that built it
-SPARE_ODB ?= $(METAL_RESULTS)/6_final.odb
+SPARE_ODB ?= $(FINAL_RESULTS)/6_final.odb
 SPARE_RUN ?=
 
 spare-map:
@@ -470,7 +438,7 @@ spare-map:
 
 # the kit's density rules on the block alone, as a report for the chip's fill (doc/integration.rst, Fill);
 # the block carries no fill, so the deck's minimum densities fail here by design
-DENSITY_GDS ?= $(METAL_RESULTS)/6_final.gds
+DENSITY_GDS ?= $(FINAL_RESULTS)/6_final.gds
 DENSITY_OUT = build/density
 
 density-report:
@@ -482,9 +450,9 @@ density-report:
 	test $$(wc -l < $(DENSITY_OUT)/densities.txt) -ge 9 || { echo "density-report: no density table"; exit 1; }
 	cat $(DENSITY_OUT)/densities.txt
 
-# the spares over the layout, with those that the ECO used (runs/*.png); SPARE_USED=- for a base database
-SPARE_DEF ?= $(METAL_RESULTS)/6_final.def
-SPARE_USED ?= $(METAL_RESULTS)/eco_metal_spares.txt
+# the spares over the layout (runs/*.png), with those that a metal-only ECO used if SPARE_USED names its list
+SPARE_DEF ?= $(FINAL_RESULTS)/6_final.def
+SPARE_USED ?= -
 SPARE_PNG ?= build/spares.png
 SPARE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)

@@ -3,6 +3,7 @@
   "files": [
     "rtl/tpp_sync.v",
     "rtl/tpp_reset_sync.v",
+    "rtl/tpp_domain_monitor.v",
     "rtl/tpp_clock_gate.v",
     "rtl/tpp_sram_256x16.v",
     "rtl/tpp_sram_256x64.v",

@@ -16,8 +16,8 @@ source $sdc_dir/ports_func.sdc
 # test_mode only bypasses the reset synchronizers; the bypassed path is bounded from the reset pins
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en settles over a whole 40 ns shift period, where the shift mode times it; at 7.5 ns its setup
-# would only make the flow buffer a static input
+# scan_en changes only in scan test, where sign-off's shift mode times its setup at the 40 ns period against its
+# 10 ns budget (constraints/shift.sdc); at 7.5 ns its setup would only make the flow buffer a static input
 set_false_path -setup -from [get_ports scan_en]
 # The crossing exceptions name handshake registers, which scan replacement recreates, so the flow reads
 # them after that step (flow/scan_replace.tcl).

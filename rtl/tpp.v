@@ -84,11 +84,12 @@ module tpp #(
         .rst_n_out (rst_pclk_n)
     );
 
-    tpp_reset_sync u_rst_mon (
-        .clk       (pclk),
-        .rst_n_in  (rst_n),
-        .test_mode (test_mode),
-        .rst_n_out (clk_domain_up_p)
+    // the pclk side's view of the clk domain's reset, synchronized when rst_n falls as well as when it rises
+    tpp_domain_monitor u_rst_mon (
+        .pclk       (pclk),
+        .rst_pclk_n (rst_pclk_n),
+        .rst_n_in   (rst_n),
+        .up         (clk_domain_up_p)
     );
 
     // processing clock

@@ -54,6 +54,8 @@ module tpp_apb (
         end
     end
 
+    // clk_domain_up changes only at pclk edges (tpp_domain_monitor), so that the start, the state, the request
+    // and the answer all take one value of it at an edge
     wire start = (state == IDLE) & psel_q & ((current & ~ack_sync) | ~clk_domain_up);
 
     // pin registers
@@ -90,6 +92,8 @@ module tpp_apb (
             pslverr <= 1'b0;
             prdata <= 32'd0;
         end else begin
+            // the request is high only in WAIT, the one state in which the clk side can answer it
+            req <= 1'b0;
             pready <= 1'b0;
             pslverr <= 1'b0;
             follow <= warm[1];
@@ -111,18 +115,17 @@ module tpp_apb (
                 end
                 WAIT: begin
                     if (!clk_domain_up) begin
-                        req <= 1'b0;
                         pready <= 1'b1;
                         pslverr <= 1'b1;
                         prdata <= 32'd0;
                         state <= DONE;
                     end else if (ack_sync) begin
-                        req <= 1'b0;
                         pready <= 1'b1;
                         pslverr <= ack_err;
                         prdata <= ack_rdata;
                         state <= DONE;
                     end else begin
+                        req <= 1'b1;
                         follow <= 1'b0;
                     end
                 end

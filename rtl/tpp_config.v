@@ -255,8 +255,6 @@ module tpp_config (
         if (!rst_n) begin
             armed <= 1'b0;
             ack <= 1'b0;
-            ack_rdata <= 32'd0;
-            ack_err <= 1'b0;
             pos_read1 <= 1'b0;
             pos_read2 <= 1'b0;
         end else begin
@@ -270,14 +268,26 @@ module tpp_config (
                 ack <= 1'b0;
             end else if (select_valid && select_pos) begin
                 ack <= (bus_write | pos_refused) & ~armed;
+            end else if (read_valid) begin
+                ack <= ~armed;
+            end else if (pos_read2) begin
+                ack <= ~armed;
+            end
+        end
+    end
+
+    // The answer has no reset: the pclk side can still take it after rst_n has fallen, until the acknowledge's
+    // fall has passed the pclk synchronizer, so rst_n must not clear it. Its loads come only from registers
+    // that are already low when rst_n falls after an acknowledge, and it is written before each acknowledge.
+    always @(posedge clk) begin
+        if (req_sync) begin
+            if (select_valid && select_pos) begin
                 ack_err <= pos_refused;
                 ack_rdata <= 32'd0;
             end else if (read_valid) begin
-                ack <= ~armed;
                 ack_err <= read_error;
                 ack_rdata <= read_word;
             end else if (pos_read2) begin
-                ack <= ~armed;
                 ack_rdata <= {16'd0, pos_rdata};
             end
         end
@@ -403,24 +413,31 @@ module tpp_config (
 
     // counters
     wire [2:0] count_clk;
+    wire       overruns_full = &overruns;
+    wire       pretrig_ignored_full = &pretrig_ignored_count;
+    wire       decision_ignored_near = &decision_ignored_count[15:1];
+    wire       decision_ignored_full = decision_ignored_near & decision_ignored_count[0];
+
+    // a step of two from 0xFFFE ends at 0xFFFF
+    wire [1:0] decision_step = decision_ignored_near ? {1'b0, |decision_ignored} : decision_ignored;
 
     tpp_clock_gate u_overrun_gate (
         .clk     (clk),
-        .enable  (overrun | ~rst_n),
+        .enable  ((overrun | ~rst_n) & ~overruns_full),
         .scan_en (scan_en),
         .gclk    (count_clk[0])
     );
 
     tpp_clock_gate u_pretrig_gate (
         .clk     (clk),
-        .enable  (pretrig_ignored | ~rst_n),
+        .enable  ((pretrig_ignored | ~rst_n) & ~pretrig_ignored_full),
         .scan_en (scan_en),
         .gclk    (count_clk[1])
     );
 
     tpp_clock_gate u_decision_gate (
         .clk     (clk),
-        .enable  ((decision_ignored != 2'd0) | ~rst_n),
+        .enable  (((decision_ignored != 2'd0) | ~rst_n) & ~decision_ignored_full),
         .scan_en (scan_en),
         .gclk    (count_clk[2])
     );
@@ -443,7 +460,7 @@ module tpp_config (
         if (!rst_n)
             decision_ignored_count <= 16'd0;
         else
-            decision_ignored_count <= decision_ignored_count + {14'd0, decision_ignored};
+            decision_ignored_count <= decision_ignored_count + {14'd0, decision_step};
     end
 
 endmodule

@@ -27,7 +27,7 @@ step() {
 step model python3 model/test_model.py
 step function signoff run signoff/tpp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 step bench-lanes3 make --no-print-directory bench-lanes3
-step eco-bench make --no-print-directory eco-bench
+step saturation-bench make --no-print-directory saturation-bench
 step flow make --no-print-directory flow-ci
 step early make --no-print-directory early-ci
 step floorplan-selftest make --no-print-directory check-floorplan-selftest

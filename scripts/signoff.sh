@@ -59,30 +59,9 @@ step scan-shift-selftest make --no-print-directory scan-sim-selftest SCAN_ODB=bu
 step four-state make --no-print-directory four-state
 step four-state-selftest make --no-print-directory four-state-selftest
 
-# Release 1.2: the saturating counters as a metal-only ECO on the base's final database, signed off under
-# its own configuration. The base's views are kept in build/views-base, and the hand-off views are built
-# again from the ECO's database.
-metal=build/flow/results/ihp-sg13g2/tpp/metal
-step eco-sources make --no-print-directory eco-sources
-step eco-synth make --no-print-directory eco-synth NUM_CORES="$jobs"
-step eco-metal make --no-print-directory eco-metal METAL_FROM=$variant NUM_CORES="$eco_cores"
-rm -rf build/views-base
-[ -d build/views ] && cp -r build/views build/views-base
-step eco-views-parasitics signoff run signoff/tpp_eco.toml --only parasitics -D base=$variant -j "$jobs" \
-  --out build/signoff/eco-views-input
-step eco-views make --no-print-directory views VIEWS_ODB=$metal/6_final.odb VIEWS_GDS=$metal/6_final.gds \
-  VIEWS_SPEF_DIR=build/signoff/eco-views-input/parasitics
-step eco-signoff signoff run signoff/tpp_eco.toml -D base=$variant -j "$jobs" --out build/signoff/tpp_eco
-step eco-power-breakdown make --no-print-directory power-breakdown POWER_ODB=$metal/6_final.odb \
-  POWER_SIGNOFF=build/signoff/tpp_eco POWER_OUT=build/power-breakdown-eco
-step eco-floorplan-targets make --no-print-directory check-floorplan TPP_ODB=$metal/6_final.odb
-step eco-scan-shift make --no-print-directory scan-sim SCAN_ODB=$metal/6_final.odb SCAN_SIM=build/scan-sim-eco
-
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
 echo "signoff steps: $passed passed, $failed failed"
-for log in signoff eco-signoff; do
-  grep -h "^SIGNOFF" build/signoff-steps/$log.log || echo "$log: no sign-off verdict"
-done
+grep -h "^SIGNOFF" build/signoff-steps/signoff.log || echo "signoff: no sign-off verdict"
 [ "$failed" -eq 0 ]

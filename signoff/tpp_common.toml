@@ -64,9 +64,9 @@ reason = "held from the acknowledge until the next request, and taken in pclk on
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_clk.stage1", "u_rst_clk.stage2", "u_rst_mon.stage1", "u_rst_mon.stage2"]
+to = ["u_rst_clk.stage1", "u_rst_clk.stage2", "u_rst_mon.stage1"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through two-flop synchronizers in clk and pclk"
+reason = "rst_n is asserted asynchronously and released through a two-flop synchronizer in clk; in pclk it clears the first of three stages, whose last changes only at pclk edges"
 
 [[crossing]]
 scheme = "reset"
