@@ -569,6 +569,7 @@ module tpp #(
     wire [11:2] apb_addr;
     wire [29:0] apb_wdata;
     wire        apb_write;
+    wire        apb_down_seen;
     wire        apb_ack;
     wire [31:0] apb_rdata;
     wire        apb_err;
@@ -591,7 +592,8 @@ module tpp #(
         .req_write     (apb_write),
         .ack           (apb_ack),
         .ack_rdata     (apb_rdata),
-        .ack_err       (apb_err)
+        .ack_err       (apb_err),
+        .down_seen     (apb_down_seen)
     );
 
     tpp_config u_config (
@@ -599,6 +601,7 @@ module tpp #(
         .rst_n            (rst_clk_n),
         .scan_en    (scan_en),
         .req              (apb_req),
+        .front_down       (apb_down_seen),
         .req_addr         (apb_addr),
         .req_wdata        (apb_wdata),
         .req_write        (apb_write),

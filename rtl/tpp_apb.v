@@ -18,7 +18,8 @@ module tpp_apb (
     output reg         req_write,
     input  wire        ack,
     input  wire [31:0] ack_rdata,
-    input  wire        ack_err
+    input  wire        ack_err,
+    output reg         down_seen
 );
 
     localparam IDLE = 2'd0;
@@ -57,6 +58,16 @@ module tpp_apb (
     // clk_domain_up changes only at pclk edges (tpp_domain_monitor), so that the start, the state, the request
     // and the answer all take one value of it at an edge
     wire start = (state == IDLE) & psel_q & ((current & ~ack_sync) | ~clk_domain_up);
+
+    // down_seen tells the clk side that this side has seen the clk domain in reset, or is in reset itself, and
+    // holds no request: the clk side serves nothing until it has seen this after its own reset, so that it never
+    // serves a request that was raised before this side saw the reset and is then ended with PSLVERR
+    always @(posedge pclk or negedge rst_n) begin
+        if (!rst_n)
+            down_seen <= 1'b1;
+        else
+            down_seen <= ~clk_domain_up;
+    end
 
     // pin registers
     always @(posedge pclk or negedge rst_n) begin

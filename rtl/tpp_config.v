@@ -4,6 +4,7 @@ module tpp_config (
     input  wire         scan_en,
 
     input  wire         req,
+    input  wire         front_down,
     input  wire [11:2]  req_addr,
     input  wire [29:0]  req_wdata,
     input  wire         req_write,
@@ -59,6 +60,18 @@ module tpp_config (
         .q     (req_sync)
     );
 
+    // the front end has seen this domain's reset and holds no request (tpp_apb, down_seen)
+    wire front_down_sync;
+
+    tpp_sync #(
+        .WIDTH (1)
+    ) u_sync_down (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (front_down),
+        .q     (front_down_sync)
+    );
+
     reg [15:0] overruns;
     reg [15:0] pretrig_ignored_count;
     reg [15:0] decision_ignored_count;
@@ -66,9 +79,18 @@ module tpp_config (
     reg        pos_read1;
     reg        pos_read2;
 
-    // a request left over from before a reset is not served, so the bus must
-    // be seen idle once the synchronizer output is valid
+    // A request left over from before a reset is not served: the bus must be seen idle once the synchronizer
+    // output is valid, and after the front end has shown that it saw this reset, since until then it can still
+    // raise a request that it will end with PSLVERR when the reset reaches it.
     reg [1:0] warm;
+    reg       reset_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            reset_seen <= 1'b0;
+        else if (front_down_sync)
+            reset_seen <= 1'b1;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -260,7 +282,7 @@ module tpp_config (
         end else begin
             pos_read1 <= pos_access & ~bus_write;
             pos_read2 <= pos_read1;
-            if (!req_sync && warm[1])
+            if (!req_sync && warm[1] && reset_seen)
                 armed <= 1'b1;
             else if (serve)
                 armed <= 1'b0;

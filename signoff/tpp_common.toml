@@ -48,8 +48,8 @@ reason = "APB accesses are word aligned and no register is wider than 30 bits"
 # crossings between clk and pclk, and the reset releases
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req", "u_config.ack"]
-reason = "the APB request and its acknowledge each cross through a two-flop synchronizer"
+from = ["u_apb.req", "u_config.ack", "u_apb.down_seen"]
+reason = "the APB request, its acknowledge and the front end's sign that it has seen the clk domain's reset each cross through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
