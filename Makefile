@@ -192,7 +192,7 @@ check-floorplan-selftest:
 ci:
 	bash scripts/ci.sh
 
-bench:
+bench: bench-sources
 	signoff run signoff/tpp.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/bench
 
 bench-lanes3:
@@ -379,7 +379,7 @@ views-selftest:
 	grep -q "FAIL arcs tpp_slow.lib ro_data\[0\]" build/views-dev/selftest/arcs.log
 	@echo "views_check rejects a slow model with the clock-to-output of ro_data[0] 10% late"
 
-.PHONY: scan-sim scan-sim-selftest four-state four-state-selftest
+.PHONY: scan-sim scan-sim-selftest four-state four-state-selftest reset-race reset-race-selftest
 
 # scan shift through every chain of a netlist written from the database
 SCAN_ODB ?= $(ECO_RESULTS)/6_final.odb
@@ -402,28 +402,54 @@ four-state:
 four-state-selftest:
 	bash scripts/four_state_selftest.sh build/four-state/selftest
 
+# rst_n falling at pclk edges through an APB access, each pclk register seeing it on either side of the edge
+# (tests/reset_race)
+RACE_PATCHES = release_1_2_front_end no_down_seen answer_reset
+
+reset-race:
+	RACE_JOBS=$(NUM_CORES) bash scripts/reset_race.sh build/reset-race
+
+# each patch puts back one cause of a failure, and the simulation must fail on it
+reset-race-selftest:
+	mkdir -p build/reset-race-selftest
+	for patch in $(RACE_PATCHES); do \
+		if RACE_JOBS=$(NUM_CORES) bash scripts/reset_race.sh build/reset-race-selftest/$$patch \
+			--patch tests/reset_race/$$patch.patch --quick > build/reset-race-selftest/$$patch.log 2>&1; then \
+			echo "reset_race passed with tests/reset_race/$$patch.patch"; exit 1; fi; \
+		grep -qx "RESET RACE FAIL" build/reset-race-selftest/$$patch.log || { \
+			echo "reset_race did not run with tests/reset_race/$$patch.patch"; exit 1; }; \
+		echo "reset_race rejects tests/reset_race/$$patch.patch: $$(grep '^reset race:' build/reset-race-selftest/$$patch.log)"; \
+	done
+
 # the flow to GDS, the project's own checks and the sign-off run, from a clean checkout
 signoff:
 	bash scripts/signoff.sh
 
-.PHONY: saturation-bench spare-map density-report spare-picture
+.PHONY: bench-sources bench-gatesim spare-map density-report spare-picture
 
-# The saturation test of OVERRUNS, PRETRIG_IGNORED and DECISION_IGNORED is a patch on a copy of the locked bench,
-# which stays as it is; the copy's design.json names the project's RTL and the patched bench and runs the test
-# beside the bench's own.
-SATURATION = build/saturation
+# The bench that sign-off runs is a copy of the locked bench, which stays as it is, with two tests added by
+# patches: the saturation of OVERRUNS, PRETRIG_IGNORED and DECISION_IGNORED (+test=saturation), and rst_n
+# pulses at every point of an APB write (+test=reset_pulse). The copy's design.json names the project's RTL
+# and the patched bench, and signoff/tpp.toml reads it.
+BENCH_COPY = build/bench
+BENCH_PATCHES = tests/saturating_counters_tb.patch tests/reset_pulse_tb.patch
+# the database whose netlist bench-gatesim runs
+BENCH_VARIANT ?= eco4
 
-saturation-bench:
-	rm -rf $(SATURATION)
-	mkdir -p $(SATURATION)/src
-	cp -r tb $(SATURATION)/src/
-	patch -s -p1 -d $(SATURATION)/src < tests/saturating_counters_tb.patch
+bench-sources:
+	rm -rf $(BENCH_COPY)
+	mkdir -p $(BENCH_COPY)/src
+	cp -r tb $(BENCH_COPY)/src/
+	for patch in $(BENCH_PATCHES); do patch -s -p1 -d $(BENCH_COPY)/src < $$patch || exit 1; done
 	python3 -c "import json; d = json.load(open('design.json')); \
-		d['bench']['files'] = ['$(SATURATION)/src/' + f for f in d['bench']['files']]; \
-		d['bench']['plusargs'].append('+test=saturation'); \
-		json.dump(d, open('$(SATURATION)/design.json', 'w'), indent=2)"
-	signoff run signoff/tpp.toml -D design=$(SATURATION)/design.json --only design,bench -j $(NUM_CORES) \
-		--out build/signoff/saturation-bench
+		d['bench']['files'] = ['$(BENCH_COPY)/src/' + f for f in d['bench']['files']]; \
+		d['bench']['plusargs'] += ['+test=saturation', '+test=reset_pulse']; \
+		json.dump(d, open('$(BENCH_COPY)/design.json', 'w'), indent=2)"
+
+# the patched bench on the final netlist of a built database
+bench-gatesim: bench-sources
+	signoff run signoff/tpp.toml -D variant=$(BENCH_VARIANT) --only design,gatesim -j $(NUM_CORES) \
+		--out build/signoff/bench-gatesim
 
 # the final database of the last repair round
 FINAL_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/tpp/eco4

@@ -25,9 +25,11 @@ step() {
 }
 
 step model python3 model/test_model.py
+step bench-sources make --no-print-directory bench-sources
 step function signoff run signoff/tpp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 step bench-lanes3 make --no-print-directory bench-lanes3
-step saturation-bench make --no-print-directory saturation-bench
+step reset-race make --no-print-directory reset-race
+step reset-race-selftest make --no-print-directory reset-race-selftest
 step flow make --no-print-directory flow-ci
 step early make --no-print-directory early-ci
 step floorplan-selftest make --no-print-directory check-floorplan-selftest

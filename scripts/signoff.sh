@@ -28,6 +28,8 @@ step() {
   fi
 }
 
+# sign-off reads the design with the copy of the locked bench that adds the saturation and reset-pulse tests
+step bench-sources make --no-print-directory bench-sources
 step flow make --no-print-directory finish NUM_CORES="$flow_cores"
 step eco make --no-print-directory eco NUM_CORES="$eco_cores"
 step eco2 make --no-print-directory eco2 NUM_CORES="$eco_cores"
@@ -58,6 +60,8 @@ step scan-shift make --no-print-directory scan-sim SCAN_ODB=build/flow/results/i
 step scan-shift-selftest make --no-print-directory scan-sim-selftest SCAN_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step four-state make --no-print-directory four-state
 step four-state-selftest make --no-print-directory four-state-selftest
+step reset-race make --no-print-directory reset-race NUM_CORES="$jobs"
+step reset-race-selftest make --no-print-directory reset-race-selftest NUM_CORES="$jobs"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

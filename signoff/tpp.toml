@@ -5,7 +5,8 @@ design = "$design"
 
 # the three-lane build is judged with -D design=build/design_lanes3.json (make bench-lanes3)
 [vars]
-design = "design.json"
+# the design with the copy of the locked bench that adds the saturation and reset-pulse tests (make bench-sources)
+design = "build/bench/design.json"
 flow = "build/flow"
 # eco4: the routed database after the four post-route repair rounds (make eco4); base: the flow's own 6_final
 variant = "eco4"
