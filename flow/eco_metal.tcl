@@ -5,7 +5,9 @@
 # flow/eco_metal_route.tcl routes the changed nets in a session of its own.
 #
 # Run by `make eco-metal` through the flow's `run` target (FLOW_VARIANT=metal), with TPP_ECO_FROM naming
-# the base's final results folder.
+# the base's final results folder. That target exists up to commit c8a3a0d: from release 1.3 the counters are
+# in the RTL, and this script, flow/eco_metal_route.tcl, flow/eco_metal_lib.tcl, eco/ and
+# signoff/tpp_eco.toml are kept as the record of how a metal-only change is made, outside the build and CI.
 
 source [file dirname [info script]]/eco_lib.tcl
 

@@ -1,4 +1,5 @@
-# Shared by flow/eco_metal.tcl and flow/eco_metal_route.tcl.
+# Shared by flow/eco_metal.tcl and flow/eco_metal_route.tcl (release 1.2's metal-only ECO; they run at commit
+# c8a3a0d, outside the build and CI from release 1.3).
 
 # Free spares by master. A gate is free while its output is open, a diode while its pin is on a tie net.
 proc free_spares { } {

@@ -1,4 +1,4 @@
-# Metal-only ECO, second session: route the nets that eco_metal.tcl changed on their new guides, write
+# Release 1.2's metal-only ECO (runs at commit c8a3a0d, see flow/eco_metal.tcl), second session: route the nets that eco_metal.tcl changed on their new guides, write
 # 6_1_fill.odb of the metal variant and extract it. The flow's antenna repair would add diodes, so a net
 # that breaks the antenna rule gets the nearest free spare diode beside each failing pin instead, and is
 # routed again, for at most three rounds.

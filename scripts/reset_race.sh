@@ -2,17 +2,18 @@
 # usage: reset_race.sh FOLDER [--patch FILE] [--quick]
 # The reset-race simulation (tests/reset_race/tpp_reset_race_tb.sv) over both kinds of cut access, ten split edges,
 # four clk phases and every variant of the registers that pclk clocks; --patch runs it on a patched copy of the RTL,
-# --quick on the first and last phase only. It passes only if every case printed RACE PASS.
+# --quick on two phases and the first five split edges only. It passes only if every case printed RACE PASS.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 out=$1
 shift
 patch=()
 phases="0 600 1800 2300"
+edges="1 2 3 4 5 6 7 8 9 10"
 while [ $# -gt 0 ]; do
   case $1 in
     --patch) patch=(--patch "$2"); shift 2 ;;
-    --quick) phases="0 2300"; shift ;;
+    --quick) phases="0 2300"; edges="1 2 3 4 5"; shift ;;
     *) echo "reset_race: unknown argument $1"; exit 2 ;;
   esac
 done
@@ -32,7 +33,7 @@ variants=$((2 + 2 * registers))
 phase_index=0
 for phase in $phases; do
   for op in read write; do
-    for edge in 1 2 3 4 5 6 7 8 9 10; do
+    for edge in $edges; do
       for ((variant = 0; variant < variants; variant++)); do
         echo "$op $edge $phase $variant $(((edge + variant + phase_index) % 4))" >> "$out/cases.txt"
       done

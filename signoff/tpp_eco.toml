@@ -1,4 +1,6 @@
-# Release 1.2: saturating counters made by a metal-only ECO (make eco-metal) on the base's final database. The
+# Release 1.2: saturating counters made by a metal-only ECO (make eco-metal) on the base's final database. It runs
+# at commit c8a3a0d, where make has the eco-sources, eco-synth and eco-metal targets; from release 1.3 the counters
+# are in the RTL, and this file is kept outside the build and CI. The
 # design is the patched copy of the RTL and bench (make eco-sources), and files.synth its own synthesis, so that
 # equivalence proves the edited netlist against the new RTL.
 include = ["signoff/tpp.limits.toml", "signoff/tpp_power.toml", "signoff/tpp_common.toml"]
