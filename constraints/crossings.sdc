@@ -2,11 +2,12 @@
 
 # The request and its address, data and direction come from pclk registers that hold still until the
 # acknowledge returns. The request reaches clk through a two-flop synchronizer, so the data must arrive
-# within one clk period of it. down_seen, the front end's sign that it has seen the clk domain's reset,
-# crosses through a synchronizer of its own.
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_apb/req* u_apb/down_seen*}] -to [get_clocks clk]
+# within one clk period of it. The request is high exactly in WAIT, so synthesis makes it the state's
+# one-hot WAIT flop (u_apb/state[2]). down_seen, the front end's sign that it has seen the clk domain's
+# reset, crosses through a synchronizer of its own.
+set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_apb/req* u_apb/state* u_apb/down_seen*}] -to [get_clocks clk]
 # no hold relation between the asynchronous clocks
-set_false_path -hold -from [get_cells {u_apb/req* u_apb/down_seen*}] -to [get_clocks clk]
+set_false_path -hold -from [get_cells {u_apb/req* u_apb/state* u_apb/down_seen*}] -to [get_clocks clk]
 
 # The acknowledge, read data and error come from clk registers that hold still until the request falls.
 set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_config/ack*}] -to [get_clocks pclk]

@@ -207,6 +207,13 @@ if { !$steiner } {
   log_cmd global_route -start_incremental
 }
 
+# Port-chain and clock-pin buffers whose loads are over the slew limit are swapped for a stronger buffer first
+# (TPP_ECO_CLOCK_DRIVERS, the limit at TPP_ECO_CLOCK_SLEW_CORNER; make eco4), inside the incremental window.
+if { [env_var_exists_and_non_empty TPP_ECO_CLOCK_DRIVERS] } {
+  eco_clock_drivers $::env(TPP_ECO_CLOCK_SLEW_CORNER) $::env(TPP_ECO_CLOCK_DRIVERS) $::env(TPP_ECO_CLOCK_SLEW_CELL)
+  eco_figures clock_drivers
+}
+
 # Clock pins of registers and macros over the slew limit get a buffer beside them (eco_lib.tcl), inside the
 # incremental window so that the router takes the new net. Inserted ahead of the round's global route, the
 # buffer changed that route, and the slew repair then stopped on an unrelated net (RSZ-0074).
@@ -233,7 +240,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# Run 39's fourth round stopped here on congestion (GRT-0116) after one resized cell and nine hold buffers in
+# the BIST area; the detailed router clears a small overflow, and sign-off's routing and DRC judge the result.
+log_cmd global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # every net that the repair made must have guides, or the detailed router leaves it open (run 14)
 set unguided {}

@@ -622,3 +622,48 @@ proc eco_downsize_buffers { setup_bound hold_bound corner hold_corner } {
     $hold_bound ns taken one size down"
   return $count
 }
+
+# Buffers of the port chains (flow/port_balance.tcl, eco_ports.tcl) and clock-pin buffers whose output net
+# reaches an input slower than the limit at the corner are swapped for a stronger buffer; a swap keeps every
+# net's wires, and the round legalises the swapped cells. Run 39's third round left a buf_2 at the end of a
+# port chain driving four clock-pin buffers of BIST pin registers 480 um apart, at 0.325 ns at the typical
+# corner, and those registers 0.66 ns after the mean clk latency at the slow corner.
+proc eco_clock_drivers { corner limit master_name } {
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master eq "NULL" } {
+    error "eco: clock drivers: no master $master_name"
+  }
+  set weaker {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+  set count 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { ![regexp {(^|/)(port_delay_|eco_port_|eco_clk_sink_)} $name] } {
+      continue
+    }
+    if { [lsearch -exact $weaker [[$inst getMaster] getName]] < 0 } {
+      continue
+    }
+    set cell [get_cells -quiet $name]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if { $cell eq "" || [llength $outputs] != 1 } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $outputs]
+    if { $net eq "" } {
+      continue
+    }
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set worst [expr { max($worst, [eco_pin_slew $load $corner]) }]
+    }
+    if { $worst <= $limit } {
+      continue
+    }
+    set old [[$inst getMaster] getName]
+    $inst swapMaster $master
+    incr count
+    puts [format "eco: clock driver %s %s to %s, its loads at %.3f ns (%s)" $name $old $master_name $worst $corner]
+  }
+  puts "eco: clock drivers: $count buffers over $limit ns at $corner swapped for $master_name"
+  return $count
+}

@@ -48,8 +48,8 @@ reason = "APB accesses are word aligned and no register is wider than 30 bits"
 # crossings between clk and pclk, and the reset releases
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req", "u_config.ack", "u_apb.down_seen"]
-reason = "the APB request, its acknowledge and the front end's sign that it has seen the clk domain's reset each cross through a two-flop synchronizer"
+from = ["u_apb.state[2]", "u_config.ack", "u_apb.down_seen"]
+reason = "the APB request (high exactly in WAIT, so synthesis makes it the state's one-hot WAIT flop u_apb.state[2]), its acknowledge and the front end's sign that it has seen the clk domain's reset each cross through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -74,3 +74,11 @@ from = ["presetn"]
 to = ["u_rst_pclk.stage1", "u_rst_pclk.stage2"]
 modes = ["func"]
 reason = "presetn is asserted asynchronously and released through a two-flop synchronizer in pclk"
+
+# In the shift mode test_mode bypasses the reset synchronizers, so the reset pins reach every register's reset
+# directly; with scan_en free, the capture paths are searched as well
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan test the tester drives rst_n and presetn from the pins and holds them steady around each shift and capture, with test_mode 1"
