@@ -126,7 +126,7 @@ eco4:
 		ECO_TREES=0 ECO_CLOCK_SLEW= ECO_PORT_SKEW= ECO_SETUP_MARGIN=0.05 SETUP_MOVE_SEQUENCE=sizeup,swap \
 		SKIP_LAST_GASP=1 SKIP_GATE_CLONING=1 ECO_PORTS_AGAIN=1 ECO_CLOCK_DRIVERS=0.12
 
-eco: finish
+eco: finish bench-sources
 	rm -rf $(ECO_RESULTS) $(subst /results/,/logs/,$(ECO_RESULTS)) $(subst /results/,/reports/,$(ECO_RESULTS)) \
 		$(subst /results/,/objects/,$(ECO_RESULTS))
 ifeq ($(ECO_SIGNOFF_SPEF),1)
@@ -166,7 +166,7 @@ groute: place
 		MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 		$(OPENROAD) flow/trial_route.tcl 2>&1 | tee $(WORK_HOME)/trial_route/trial_route.log
 
-flow-ci:
+flow-ci: bench-sources
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	TPP_ODB=$(RESULTS)/3_3_place_gp.odb TPP_LOGS=$(LOGS) TPP_SDC=$(CURDIR)/constraints/func.sdc \
 		$(OPENROAD) scripts/flow_ci.tcl
@@ -204,7 +204,7 @@ bench-lanes3:
 	signoff run signoff/tpp.toml -D design=build/design_lanes3.json --only design,bench -j $(NUM_CORES) \
 		--out build/signoff/bench-lanes3
 
-early-ci:
+early-ci: bench-sources
 	signoff run signoff/tpp.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out build/signoff/early
 
 .PHONY: place-timing

@@ -17,7 +17,10 @@ counters, made by a metal-only ECO on spare gates, were worked through the same 
 cycle that it saturates, an increment in the same cycle as a read, each reset alone in mid-count, scan shift
 with the counters' gates closed, the first cycle after each reset, a used spare left with a tie on one input),
 and DR-34 to DR-39 record them. The plan of release 1.2 was reviewed before work began, and DR-40 to DR-43
-record its findings. Each finding below was worked as a concrete failing case, the plan was changed, and
+record its findings. Release 1.3's change of the APB front end was worked through rst_n at each pclk edge of an
+access, each pclk register seeing it on either side of the edge; DR-44 to DR-47 record the cases. DR-45 was found by
+the reset-race simulation on the changed design, DR-46 and DR-47 by reasoning over the same cases. DR-48 and DR-49 record the scan_en timing and the
+counters' move into the RTL. Each finding below was worked as a concrete failing case, the plan was changed, and
 the test or run named in the last column covers it. Where a case holds, the fix column says that none is needed.
 A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded in ``runs/``.
 
@@ -78,7 +81,8 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - scan_en and test_mode registered at their pins sit on a chain, so the first shift edge loads scan_en from the
        previous bit, and a shifted test_mode bit releases the reset bypass.
      - medium
-     - scan_en and test_mode are buffered unregistered and held by case analysis in each mode.
+     - scan_en and test_mode are buffered unregistered. test_mode is held by case analysis in each mode, scan_en
+       in the functional mode, and the shift mode times scan_en from its pin (DR-48).
      - scan_en and test_mode unregistered in rtl/tpp.v; case analysis in constraints/func.sdc and shift.sdc; scan shift simulation of the final netlist through all eight chains (``make scan-sim``, run 18's repaired database)
    * - DR-8
      - Channels of 110 um between facing SRAM pairs carry about 350 signals over 784 um, which takes over 80% of the
@@ -421,3 +425,55 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
        sets the spares and their tie nets dont_touch.
      - ``FLW-933`` in flow/spares.tcl (runs 33, 34, 36 and 37); sign-off grid and LVS of the base with spares
        and of the ECO (runs 36 and 37)
+   * - DR-44
+     - rst_n falls less than about 0.2 ns before the pclk edge that ends an access cycle in WAIT. The view of the clk
+       domain's reset, cleared by rst_n at once, reaches ``state``, ``req``, ``pready`` and ``pslverr`` through
+       different logic: ``state`` takes DONE with PSLVERR while ``req`` keeps 1. Only WAIT lowered ``req``, so it
+       stays high through the reset; the clk side then never arms, and every later access waits until presetn.
+     - high
+     - The front end sees ``rst_n`` through three pclk stages (``tpp_domain_monitor``), the first cleared by
+       ``rst_n``, so that every register that reads the view sees one value at an edge; ``req`` is high only in
+       WAIT.
+     - reset-race simulation (``make reset-race``: 3,520 cases, rst_n at ten edges through an access, each pclk
+       register on either side of the edge); it fails on release 1.2's front end
+       (tests/reset_race/release_1_2_front_end.patch, ``make reset-race-selftest``)
+   * - DR-45
+     - With the view synchronized, a short rst_n pulse just before the edge at which the front end starts an
+       access: the front end still sees the domain up and raises ``req``, the clk side is already out of reset and
+       serves it, and the view then falls and ends the access with PSLVERR. A write so ended has taken effect.
+     - high
+     - ``down_seen`` (pclk): high while the front end sees the clk domain in reset, or is in reset itself, and
+       then holds no request. The clk side synchronizes it and arms only after it has seen it since its own
+       reset.
+     - reset-race simulation and its selftest (tests/reset_race/no_down_seen.patch); bench run ``reset_pulse``
+       (3 ns rst_n pulses at 80 points of a write, in the bench that sign-off runs on RTL and netlists)
+   * - DR-46
+     - rst_n falls after the clk side has raised the acknowledge of a read, while it is still in the pclk
+       synchronizer. rst_n cleared the read data and error at once, and the front end took them two edges later:
+       the read completed without PSLVERR and returned 0.
+     - high
+     - The answer (``ack_rdata``, ``ack_err``) has no reset. It is loaded only from registers that are already low
+       when rst_n falls after an acknowledge.
+     - reset-race simulation and its selftest (tests/reset_race/answer_reset.patch: 216 of 1,760 cases fail)
+   * - DR-47
+     - A position-table write that the clk side performs in the cycles just before rst_n falls: the reset clears
+       the acknowledge before the front end sees it, the access ends with PSLVERR, and the table, which no reset
+       changes, keeps the write.
+     - medium
+     - None made. The interface states it (Where requests meet, rst_n falls during an APB access). Holding the
+       acknowledge through the reset would need the clk side's request synchronizer to survive its own reset.
+     - Not tested: the reset-race simulation writes CTRL, which the reset clears.
+   * - DR-48
+     - scan_en held by case analysis in both modes: no path from it is timed, neither to the scan enables of the
+       scan flops nor to the clock gates' test enables, and its 10 ns budget in the shift mode has no effect.
+     - high
+     - constraints/shift.sdc leaves scan_en free, so the shift mode times its paths at 40 ns against the 10 ns
+       input delay, at every corner; the flow repairs hold from it as before.
+     - sign-off in the shift mode at every corner (run 39)
+   * - DR-49
+     - Release 1.2's counters moved from the metal-only ECO into the RTL: the saturation test ran in the ECO's
+       sign-off only, which release 1.3 no longer builds.
+     - medium
+     - The bench that sign-off runs is a copy of the locked bench with the saturation and reset-pulse tests
+       added by patches (``make bench-sources``), so sign-off runs both on RTL and on the final netlist.
+     - sign-off bench and gate simulation, 16 runs (run 39)

@@ -322,6 +322,15 @@ third-round database it read -0.026 ns and -0.009 ns, as sign-off did, sized one
 in 23 hold buffers, 182 nets to route again (a trial of the round at three threads, stopped in its detailed
 route).
 
+Ahead of its repairs the fourth round also swaps each port-chain and clock-pin buffer whose loads are slower
+than 0.12 ns at the typical corner for a buf_8 (``ECO_CLOCK_DRIVERS``, ``eco_clock_drivers`` in
+``flow/eco_lib.tcl``); a swap keeps the nets' wires. In run 39 a buf_2 at the end of a port chain drove the
+clock-pin buffers of four BIST pin registers over 480 um, at 0.325 ns at the typical corner, and those
+registers were clocked 0.660 ns after the mean at the slow corner, over the 0.5 ns port bound. Its incremental
+global route allows congestion, since in run 39 it stopped on GRT-0116 after one resized cell and nine hold
+buffers; the detailed router and sign-off's checks judge the result. On run 39's third-round database the
+round then swapped three such buffers and gave 0.312 ns of port skew (runs/r39_make_signoff.rst).
+
 The second round's own figure is not to be trusted on the paths it touches. The resizer estimates every net
 at a gate that it sizes or whose pins it swaps from Steiner trees again, and the routed wires of those nets
 stay as they were. In run 24 a pin swap on ``u_sequencer/_691_`` took the three nets at that gate from

@@ -502,9 +502,13 @@ Where requests meet
      - Takes effect at once; rows in the pipeline may use either value. NBINS_M1 of an event already taken is not
        changed.
    * - APB access while the clk domain is in reset
-     - Completes at once with PSLVERR, no effect.
+     - Completes with PSLVERR, no effect. The pclk side sees ``rst_n`` fall two or three pclk edges after it falls.
+   * - ``rst_n`` falls during an APB access
+     - The access completes: with PSLVERR if the pclk side sees the reset before the acknowledgment, normally if
+       the acknowledgment comes first. A write that the clk domain performed is undone by the reset, except a
+       position-table write, which stays written even when the access ends with PSLVERR.
    * - APB access in the first pclk cycle after the clk domain leaves reset
-     - The pclk side sees the release two or three pclk edges after ``rst_n`` rises; an access that starts before
+     - The pclk side sees the release three or four pclk edges after ``rst_n`` rises; an access that starts before
        then completes with PSLVERR and no effect, one that starts after is served normally.
    * - ``presetn`` falls during an APB write
      - The write takes effect completely or not at all; no other register changes.

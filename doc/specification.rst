@@ -37,13 +37,17 @@ Clocks, resets and modes
 
 The clocks are asynchronous to each other. Both resets are active low, asserted asynchronously and released through
 a two-flop reset synchronizer in their own domain. The clk domain leaves reset at the second rising edge of clk
-after ``rst_n`` rises, and the pclk domain at the second rising edge of pclk after ``presetn`` rises.
+after ``rst_n`` rises, and the pclk domain at the second rising edge of pclk after ``presetn`` rises. The APB front
+end sees ``rst_n`` through three pclk stages, the first cleared by ``rst_n``, so that its view changes only at pclk
+edges: it sees the fall at the second or third rising edge of pclk after ``rst_n`` falls, and the release at the
+third or fourth after ``rst_n`` rises. After each of its resets the clk domain serves no APB request until the
+front end has shown that it has seen that reset.
 
 ``rst_n`` alone resets the whole clk domain: configuration registers return to their reset values, counters to zero,
 the filter state to zero, every register-file entry to zero, the event queue empties, every buffer is free and both
 links drop valid. The SRAM contents, the position table included, are not changed by a reset. While the clk domain
-is in reset, ``sb_busy`` is high, the row and sideband inputs are ignored, and an APB access completes at once with
-PSLVERR and has no effect. An input sampled at or before the edge at which the domain leaves reset is ignored; an
+is in reset, ``sb_busy`` is high, the row and sideband inputs are ignored, and an APB access that the front end
+starts while it sees the domain in reset completes with PSLVERR and has no effect. An input sampled at or before the edge at which the domain leaves reset is ignored; an
 input presented in the cycle after that edge is taken normally.
 
 ``presetn`` alone resets only the APB front end. Configuration, status, events and both links carry on. While
@@ -52,8 +56,8 @@ fell either takes effect completely or has no effect, and no other register chan
 access waits (PREADY low) until the acknowledgment of any abandoned request has returned to zero, and then
 completes normally.
 
-There are two modes. In ``func`` scan_en and test_mode are 0. In ``shift`` both are 1 and both clocks run at
-25 MHz. Every flop is a scan flop on one of eight chains, seven on clk and one on pclk. While scan_en is 1 every
+There are two modes. In ``func`` scan_en and test_mode are 0. In ``shift`` test_mode is 1, scan_en is 1 while the
+chains shift and may fall for a capture, and both clocks run at 25 MHz. Every flop is a scan flop on one of eight chains, seven on clk and one on pclk. While scan_en is 1 every
 clock gate is open, and while test_mode is 1 each reset synchronizer is bypassed by its reset pin, so the resets
 are controlled directly from the pins.
 
