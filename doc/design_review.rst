@@ -407,8 +407,8 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - eco/saturating_counters_tb.patch adds ``+test=saturation`` to a copy of the locked bench, and the ECO's
        design.json adds that run to the bench's list, so the ECO's sign-off runs it on RTL and on its final
        netlist. The locked bench stays unchanged and passes on the base.
-     - CI (``make eco-bench``); gate simulation of the ECO's netlists (runs 33, 36 and 37); the ECO's sign-off
-       bench, 15 items (runs 36 and 37)
+     - CI (``make eco-bench`` up to c8a3a0d); gate simulation of the ECO's netlists (runs 33, 36 and 37); the
+       ECO's sign-off bench, 15 items (runs 36 and 37); from release 1.3 see DR-49
    * - DR-42
      - A project script as the check that the change is metal-only. It would be the project's own copy of a
        check that sign-off makes.
@@ -469,11 +469,12 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - high
      - constraints/shift.sdc leaves scan_en free, so the shift mode times its paths at 40 ns against the 10 ns
        input delay, at every corner; the flow repairs hold from it as before.
-     - sign-off in the shift mode at every corner (run 39)
+     - sign-off in the shift mode at every corner (run 40: setup +3.057 ns at the slow corner, hold +0.049 ns
+       at the fast; run 39 as well)
    * - DR-49
      - Release 1.2's counters moved from the metal-only ECO into the RTL: the saturation test ran in the ECO's
        sign-off only, which release 1.3 no longer builds.
      - medium
      - The bench that sign-off runs is a copy of the locked bench with the saturation and reset-pulse tests
        added by patches (``make bench-sources``), so sign-off runs both on RTL and on the final netlist.
-     - sign-off bench and gate simulation, 16 runs (run 39)
+     - sign-off bench (12 runs) and gate simulation of each on both netlists (run 40)

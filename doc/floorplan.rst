@@ -221,13 +221,14 @@ lane 0's critical logic apart around clusters 1, 9 and 24, and the base missed s
 repair rounds, against -0.876 ns in run 34 and -0.539 ns for release 1.1 (runs/r35_spares_free_sites.rst).
 The figures above for 29 clusters are run 33's. From run 35 on the placement gives 32 clusters, 608 spare
 gates, 64 diodes and 192 tie cells, and so does release 1.2 (run 37), whose base signs off at +0.073 ns after
-four repair rounds (runs/r37_release.rst). No cluster lies within 100 um of the three counters that release
-1.2's ECO changes; its nearest NAND4s are 130 um away, and it took 12 from seven clusters up to 360 um away.
+four repair rounds (runs/r37_release.rst). Release 1.3's new layout gives 30 clusters, 570 spare gates, 60
+diodes and 180 tie cells (run 40). In run 37 no cluster lay within 100 um of the three counters that release
+1.2's ECO changed; its nearest NAND4s were 130 um away, and it took 12 from seven clusters up to 360 um away.
 
 The spares' supply pins are connected by ``global_connect`` before they are set dont_touch, because
 ``global_connect`` skips dont_touch instances. The stage stops if any spare is left without a supply. The
-spare nets (the ties' outputs) are dont_touch too, so that repair leaves them alone. Their map, by cluster and
-with the cells that release 1.2's ECO used, is in :doc:`spare_map`.
+spare nets (the ties' outputs) are dont_touch too, so that repair leaves them alone. Their map, by cluster, is
+in :doc:`spare_map`.
 
 Post-route repair
 -----------------

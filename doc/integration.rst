@@ -4,11 +4,12 @@ Integration notes
 
 ``tpp`` is delivered as a flat hard macro in IHP SG13G2 with its own power grid, six SRAMs and eight scan
 chains. This page gives what the chip needs to place, power, clock, time and test it. Ports and registers
-are in :doc:`interface`, the floorplan in :doc:`floorplan`. The signed-off release is 1.2 (commit fe4ebd5,
-run 37): the base and the metal-only ECO on it, whose database is the one to hand off (the views of
-``make signoff`` are built from it). Figures that name run 25 are release 1.0's (commit 8ed8302) and those
-that name run 31 release 1.1's (commit d0e85db); they were not measured again unless run 37 is named. The
-pins, outline and abstract are the same in all three releases.
+are in :doc:`interface`, the floorplan in :doc:`floorplan`. The signed-off release is 1.3 (commit 9a379d1,
+run 40), a new layout of the RTL with release 1.2's saturating counters and the mended APB front end; the
+views of ``make signoff`` are built from its final database. Figures that name run 25 are release 1.0's
+(commit 8ed8302), those that name run 31 release 1.1's (commit d0e85db) and those that name run 37 release
+1.2's (commit fe4ebd5); they were not measured again unless run 40 is named. The pins, outline and abstract
+are the same in all four releases.
 
 Outline and pins
 ================
@@ -212,7 +213,8 @@ Resets
      - Asserts at once, asynchronously, and is released through a two-flop synchronizer on ``clk``. The
        domain leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. While it is in reset,
        ``cand_valid``, ``ro_valid`` and ``sb_taken`` are low, ``sb_busy`` is high, the row and sideband inputs
-       are ignored and an APB access completes at once with PSLVERR. SRAM contents are kept.
+       are ignored and an APB access completes with PSLVERR. The APB front end sees ``rst_n`` through three
+       ``pclk`` stages (see :doc:`specification`, Clocks, resets and modes). SRAM contents are kept.
    * - ``presetn``, active low
      - pclk (APB front end)
      - Asserts at once, asynchronously, and is released through a two-flop synchronizer on ``pclk``. The
@@ -249,8 +251,9 @@ ends on a synchronizer's first stage.
      - pclk
      - 91
 
-In the shift mode both clocks run at 25 MHz (40 ns), ``scan_en`` and ``test_mode`` are 1, and every port has
-the 10 ns budgets above. ``make scan-sim`` shifts a pattern through every chain of the final netlist.
+In the shift mode both clocks run at 25 MHz (40 ns), ``test_mode`` is 1, and every port has the 10 ns budgets
+above. ``scan_en`` is timed from its pin in this mode, to every scan enable and clock-gate test enable, so it may
+change between shift and capture within its budget. ``make scan-sim`` shifts a pattern through every chain of the final netlist.
 The chip's test controller may wire the chains to its own ports or concatenate them, keeping the clk chains
 apart from the pclk chain.
 
@@ -278,14 +281,17 @@ Left to the chip
 Spare cells and metal-only ECOs
 ===============================
 
-From release 1.2 the base layers carry 608 spare gates and 64 antenna diodes in 32 clusters, with 192 tie
-cells (run 37), so that a fix after mask release needs new metal and via masks only. Their mix and placement are
-derived in :doc:`floorplan` (Spare cells), and :doc:`spare_map` lists every cluster with the spares that release
-1.2's ECO used. Every spare input sits on a tie cell and every spare output is open. The spares, their ties
+The base layers carry 570 spare gates and 60 antenna diodes in 30 clusters, with 180 tie cells (run 40), so
+that a fix after mask release needs new metal and via masks only. Their mix and placement are derived in
+:doc:`floorplan` (Spare cells), and :doc:`spare_map` lists every cluster; all are free in release 1.3. Every spare input sits on a tie cell and every spare output is open. The spares, their ties
 and the tie nets are dont_touch in the database, so repair leaves them alone.
 
-Release 1.2's saturating counters are made this way (signed off in run 37: 33 spares used, 110 nets
-changed, 0 cells added, removed, resized or moved), and the same procedure serves a later fix:
+Release 1.2 made its saturating counters this way (signed off in run 37: 33 spares used, 110 nets changed, 0
+cells added, removed, resized or moved). From release 1.3 the counters are in the RTL, every spare is free, and
+``make signoff`` builds no ECO. The procedure's scripts stay in the tree as its record, outside the build and CI:
+flow/eco_metal.tcl, flow/eco_metal_route.tcl, flow/eco_metal_lib.tcl, eco/saturating_counters_rtl.patch and
+signoff/tpp_eco.toml, with the make targets ``eco-sources``, ``eco-bench``, ``eco-synth`` and ``eco-metal`` of
+commit c8a3a0d, where they run. A later fix follows the same steps:
 
 #. The RTL and bench change is a patch in eco/ that ``make eco-sources`` applies to copies of rtl/ and tb/
    in build/eco/src, with a design.json naming the copies and any new bench run. rtl/, tb/ and the base's
@@ -474,6 +480,13 @@ run includes the ``[frozen]`` check against the base's final database. Inside th
 project's checks above passed on the base, and the power breakdown, the floorplan check and the scan shift
 simulation on the ECO; the views were built from the ECO's database. Runs 33 to 36 and 38 led there
 (runs/). The density figures above are from run 33's base GDS and were not measured again on run 37's.
+
+Release 1.3: run 40 (``make signoff`` from a clean checkout of commit 9a379d1, built from scratch, then
+``signoff run --record`` and ``signoff run --release`` on the same database) signed the block off with the
+``signoff`` command in the functional and shift modes at the slow, typical and fast corners (SIGNOFF PASS, 31
+checks). Inside the same ``make signoff``, the project's checks above passed on that database, and the
+reset-race simulation and its self-test on the RTL; the views were built from it. Run 39 led there
+(runs/r39_make_signoff.rst).
 
 Not run: the kit's extra DRC rules and density, the stricter antenna deck on the nets across the SRAM
 edges, dynamic IR drop and electromigration, and any timing of the models inside a chip. The models were

@@ -39,3 +39,5 @@ r35,f92db90+runs/r35_spares_free_sites.patch,2,flow only with the spares placed 
 r36,6ff3a0a,2,make signoff from scratch (24 of 26 steps): base after three rounds SIGNOFF FAIL on setup -0.0235 ns (bist_en to BIST pin gate 14; the rounds timed the port from the flow's reference register) and hold -0.009 ns (a scan input) and the record; ECO on it: frozen equiv gatesim goals passed; setup -1.243 ns at decision_ignored_count[15] through spares 410 um apart,-0.0235,,-0.009,0,0,984840,r36_make_signoff.rst
 r38,fe4ebd5 (A); fe4ebd5+runs/r38_eco_step_first.patch (B),2,ECO trials on run 36's third-round database with the spares chosen tree by tree and buffers on long new nets: decision_ignored_count setup +0.084 ns (A) and +0.452 ns (B) against run 36's -1.243 ns; only the base's own misses fail (-0.023 ns bist_en; hold -0.009 ns); parasitics and slack only,-0.0231,,-0.009,,,,r38_eco_trials.rst
 r37,fe4ebd5,2,release run v1.2: make signoff from scratch (26 of 27 steps; base FAIL only on the pending row tpp:slack and the record; ECO OPEN on its record row) then --record and --release of tpp and tpp_eco on the same databases: SIGNOFF PASS tpp 31 passed and tpp_eco 32 passed; base 35.932 mW setup +0.0733 ns hold +0.087 ns; ECO 35.937 mW setup +0.0720 ns hold +0.088 ns with 33 spares and frozen 0 changes,0.0733,0.00,0.087,0,0,986311,r37_release.rst
+r39,4d1c011,2,make signoff from scratch (16 of 18 steps): fourth round stopped on GRT-0116; sign-off on the third round SIGNOFF FAIL on mutants (25 of 30: reset-race logic the locked bench cannot reach) crossings (request merged into u_apb.state[2]; resets in the shift mode's capture paths) port skew 0.660 ns and the record; setup +0.040 ns hold +0.041 ns 35.745 mW; trial of 9a379d1's fourth round on its third round: port skew 0.312 ns setup +0.058 ns,0.0397,,0.041,0,0,,r39_make_signoff.rst
+r40,9a379d1,2,release run v1.3: make signoff from scratch (20 of 21 steps; sign-off FAIL on the record only) then --record and --release on the same database: SIGNOFF PASS tpp; setup +0.0642 ns hold +0.049 ns 36.091 mW port skew 0.330 ns; shift mode with scan_en timed setup +3.057 ns,0.0642,0.00,0.049,0,0,989866,r40_release.rst

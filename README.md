@@ -16,35 +16,40 @@ with their two position tables the centre and south-east, and the fit register f
 north-east, below the candidate and readout pins on the north edge. The ADC rows enter on the south edge.
 Black marks buffers that the flow added at the top level.
 
-**Status: release 1.2 is signed off, base and ECO.** Run 37 (runs/r37_release.rst) ran `make signoff` once on
-a clean checkout of commit fe4ebd5, built from scratch, in 148 minutes. 26 of its 27 steps passed. The one
-that failed was the base's sign-off step, on two items that the release steps retire: `tpp` read SIGNOFF FAIL
-on the record (one figure moved by release 1.2) and on the pending row `tpp:slack`, under which nothing failed
-any more, and `tpp_eco` read SIGNOFF OPEN on its `record` row alone. `signoff run --record` on each
-configuration renewed runs/signoff.csv, both rows were removed (signoff/pending is empty), and `signoff run
---release` on the same databases gave SIGNOFF PASS for `tpp` (the base) and for `tpp_eco` (the ECO), in both
-modes and at every corner, with nothing open. The ECO's `[frozen]` check found 0 changes to the base layers,
-pins, pin order and outline against the base's final database, and its goals 0 cells added, removed, resized
-or moved.
+**Status: release 1.3 is signed off.** Run 40 (runs/r40_release.rst) ran `make signoff` once on a clean
+checkout of commit 9a379d1, built from scratch, in 121 minutes. 20 of its 21 steps passed; the one that failed was the sign-off step, on the record alone, whose figures moved with the new RTL and layout. `signoff run --record` renewed
+runs/signoff.csv, and `signoff run --release` on the same database gave SIGNOFF PASS for `tpp` in both modes and
+at every corner, with nothing open (signoff/pending is empty).
 
 | Release | Commit | Run |
 |---|---|---|
 | 1.0 | 8ed8302 | r25 |
 | 1.1 | d0e85db | r31 |
-| 1.2 | fe4ebd5 | r37 (base and ECO) |
+| 1.2 | fe4ebd5 | r37 (base and metal-only ECO) |
+| 1.3 | 9a379d1 | r40 |
 
-Release 1.2 puts 672 spare gates and diodes and 192 tie cells in 32 clusters into the base layers
-(flow/spares.tcl, doc/floorplan.rst, doc/spare_map.rst), and makes OVERRUNS, PRETRIG_IGNORED and
-DECISION_IGNORED saturate at 0xFFFF by a metal-only ECO on the base's final database (`make eco-metal`,
-doc/integration.rst). rtl/ and tb/ still build the base, whose counters wrap as in release 1.1; the change
-is a patch in eco/ on copies of them, signed off under signoff/tpp_eco.toml. The ECO used 33 of the 672
-spares (12 NAND4, 3 NOR4, 4 NOR2B, 1 AND2, 1 A21O, 7 buf_8, 5 buf_2), changed the pins of 110 nets and
-routed them in 354 s with no violation and no antenna fault; the wire grew by 14.1 mm (0.34%) and the
-workload power by 0.005 mW. The base's setup is +0.073 ns and the ECO's +0.072 ns, both at filter lane 0's
-`lin_sample[4]`; the saturating counters' own paths keep +0.157 ns at worst (DECISION_IGNORED). The base
-needed a fourth repair round (`make eco4`) after run 36 found it 0.023 ns short at `bist_en`'s clock-gate
-enables, and the ECO a choice of spares tree by tree after run 36 found it 1.243 ns short at
-DECISION_IGNORED (runs/r36_make_signoff.rst, runs/r38_eco_trials.rst).
+Release 1.3 mends the APB front end and times scan_en, in a new layout. An rst_n assertion just before a pclk
+edge could leave the request raised outside WAIT, after which the clk side never armed and every APB access
+waited until presetn. The front end now sees rst_n through three pclk stages, the first cleared by rst_n, so that
+every register that reads its view sees one value at an edge; the request is high only in WAIT; after its reset
+the clk side serves nothing until the front end has shown (`down_seen`) that it saw that reset, since a short
+pulse could otherwise let it serve a request that the front end then ended with PSLVERR; and the answer to the
+front end is not cleared by rst_n (doc/specification.rst, Clocks, resets and modes; doc/design_review.rst,
+DR-44 to DR-47). `make reset-race` drops rst_n at ten pclk edges through an access and lets each register that
+pclk clocks see it on either side of the edge, in 3,520 cases; all pass, and on release 1.2's front end 32 of
+800 of its quick cases hang. The shift mode leaves scan_en free, so that its paths from the pin to every scan
+enable and clock-gate test enable are timed at 40 ns against its 10 ns budget (DR-48). Release 1.2's saturating
+counters are in the RTL now; its metal-only ECO scripts (flow/eco_metal*.tcl, eco/, signoff/tpp_eco.toml) stay
+in the tree, outside the build and CI, and run at commit c8a3a0d. The bench that sign-off runs is a copy of the
+locked bench with the saturation test and a reset-pulse test added by patches in tests/ (DR-49). Run 39 (at
+4d1c011, runs/r39_make_signoff.rst) found the misses that 9a379d1 mends: the request's crossing under the name
+that synthesis gives it, the resets in the shift mode's capture paths, a fourth round stopped by congestion,
+and port skew of 0.660 ns behind a weak port-chain buffer.
+
+Release 1.2 put 672 spare gates and diodes and 192 tie cells in 32 clusters into the base layers
+(flow/spares.tcl, doc/floorplan.rst, doc/spare_map.rst), which release 1.3 keeps, all free, and made OVERRUNS,
+PRETRIG_IGNORED and DECISION_IGNORED saturate at 0xFFFF by a metal-only ECO that used 33 of them (run 37,
+runs/r37_release.rst).
 
 Release 1.1 keeps release 1.0's function, pins and outline, and takes 52% less power. It adds clock gates on
 the registers that only hold (configuration registers and tables, BIST pin registers, the ADC row, SRAM
@@ -59,49 +64,45 @@ slew at moved port registers and an abstract obstruction one track wider than re
 `make signoff` runs the flow and four post-route repair rounds: `make eco` from sign-off's own extraction,
 `make eco2` (gate sizing, pin swaps and buffers beside slow clock pins), `make eco3` (useful skew at
 registers still below the setup margin, then sizing of the cells that a query picks from the worst paths on
-sign-off's extraction) and `make eco4` (port budgets set again on sign-off's extraction, then sizing and hold
-repair), then builds the hand-off views and runs the sign-off and the project's checks on the base, and
-then makes, signs off and checks the ECO. Release 1.0's record (run 25) showed the command repeats stage for
-stage from a clean checkout, and runs 36 and 37 gave the same routed flow database (stage checksum
-c79c2bb33083cf0f9d1e) and the same three first rounds.
+sign-off's extraction) and `make eco4` (port budgets set again on sign-off's extraction, port-chain buffers with
+slow loads swapped for buf_8, then sizing and hold repair), then builds the hand-off views and runs the sign-off
+and the project's checks. Release 1.0's record (run 25) showed the command repeats stage for stage from a clean
+checkout, and runs 36 and 37 gave the same routed flow database (stage checksum c79c2bb33083cf0f9d1e).
 
 ## Targets
 
-Figures come from run 37, the release run of 1.2 (runs/r37_release.rst: `make signoff` from scratch at
-fe4ebd5, then `--record` and `--release` of each configuration on the same databases), unless another run is
-named. The base is the design that rtl/ and flow/ build, signed off under signoff/tpp.toml; the ECO is that
-database with release 1.2's saturating counters made in metal, signed off under signoff/tpp_eco.toml.
-Release 1.1's figures (run 31) are in runs/r31_release.rst.
+Figures come from run 40, the release run of 1.3 (runs/r40_release.rst: `make signoff` from scratch at
+9a379d1, then `--record` and `--release` on the same database), unless another run is named. Release 1.2's
+figures (run 37) are in runs/r37_release.rst and release 1.1's (run 31) in runs/r31_release.rst.
 
-| Target | Limit | Base (r37) | ECO (r37) |
-|---|---|---|---|
-| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.073 ns (filter lane 0's raw_sample[5] to lin_sample[4]); typical +1.285 ns, fast +1.924 ns | +0.072 ns (the same path); typical +1.285 ns, fast +1.924 ns; the counters' own paths +0.157 ns at worst |
-| hold, every corner | 0 | slow +0.300 ns, typical +0.163 ns, fast +0.087 ns (u_config/bus_wdata[8] to cfg_threshold[8]) | slow +0.300 ns, typical +0.163 ns, fast +0.088 ns (the same path) |
-| recovery, removal | 0 | recovery +3.364 ns, removal +0.210 ns at worst | recovery +3.361 ns, removal +0.210 ns |
-| APB clock, scan shift | 25 ns, 40 ns | met; shift mode at the slow corner: setup +2.928 ns, recovery +3.589 ns | the same |
-| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.434 ns at worst, output hold +0.197 ns) | met (+1.434 ns, +0.197 ns) |
-| port skew | 0.5 ns | 0.394 ns at the slow corner (u_bist/sram_din[41]); 0.229 ns typical, 0.141 ns fast | 0.394 ns; 0.229 ns typical, 0.141 ns fast |
-| clock-pin slew, typical | 150 ps | 117.7 ps (u_hit_lane0/term_xx[7]) | 117.7 ps |
-| slew, capacitance, fanout | Liberty's, 8 | none over at any corner | none over |
-| antenna | kit's rules | none over | none over |
-| DRC, LVS | clean | DRC main rules clean (590 rules; extra rules not run); LVS clean, 204,583 instances, 57,626 nets | DRC main rules clean; LVS clean, 204,583 instances, 57,626 nets |
-| static IR drop | 3% per rail | VDD 1.15 mV (0.096%), VSS 9.09 mV (0.758%), fed from an assumed chip grid at 200 um | VDD 0.096%, VSS 9.10 mV (0.758%) |
-| outline | about 2:1, die at most 2,081,000 um2 | die 2,029.28 x 1,025.48 um (2,080,986 um2), core 2,009.28 x 1,005.48 um, unchanged from 1.0 | unchanged (frozen: 0 changes) |
-| pins and abstract | release 1.0's | views/tpp.lef and views/tpp_pins.csv equal the built views | equal; frozen pins and pin order: 0 changes |
-| metal-only change | no cell added, removed, resized or moved | | 0, 0, 0, 0; frozen base layers: 0 changes; 33 spares used |
-| starting utilization | 56% | 56.18% of the frozen core at RTL freeze (r18); 70.33% after routing and repair, spares included | 70.33% |
-| row interval | at most 12 cycles | 12 | 12 |
-| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench | 36, 37 worst |
-| cells | about 33,000 (estimate) | 45,739 cells after synthesis with FILTER_LANES = 2 (42,751 logic cells; 52,839 with 3 lanes in r01); 57,322 cells placed in the final database, spares and ties included | 45,812 cells in the new RTL's synthesis; 57,322 placed, as the base |
-| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 35.932 mW (release 1.1: 35.763 mW, r31; release 1.0: 74.58 mW, r25) | 35.937 mW |
-| clk insertion delay | none set | registers 1.43 to 3.09 ns at the slow corner (free branches mean 1.72 ns, behind gates 2.74 ns); 0.58 to 1.27 ns at the fast | mean arrival 2.382 ns slow, 0.974 ns fast, as the base |
-| global-route overflow | none | 0; detailed routing 0 violations | ECO route 0 violations |
-| saturation of OVERRUNS, PRETRIG_IGNORED, DECISION_IGNORED | at 0xFFFF, DECISION_IGNORED's step of two included | wrap at 16 bits (release 1.1's function) | bench run `saturation` passes on the new RTL and on both gate netlists; the edited netlist is proved equal to the new RTL's synthesis |
+| Target | Limit | r40 |
+|---|---|---|
+| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.064 ns (adc_valid to the ADC row's clock-gate enable u_adc_in/g_row[24]); typical +1.285 ns, fast +1.948 ns |
+| hold, every corner | 0 | slow +0.206 ns, typical +0.141 ns, fast +0.049 ns (u_adc_in/row_data[198] to a scan input in hit lane 1's divider) |
+| recovery, removal | 0 | recovery +2.445 ns, removal +0.314 ns at worst |
+| APB clock, scan shift | 25 ns, 40 ns | met; shift mode, scan_en timed from its pin: setup +3.057 ns at the slow corner (worst path from rst_n; every path from scan_en has at least that), recovery +3.483 ns, hold +0.049 ns at the fast corner |
+| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.434 ns at worst, output hold +0.198 ns) |
+| port skew | 0.5 ns (1.2 ns in the shift mode) | 0.330 ns at the slow corner (u_hit_lane1/u_divider/stage1_triple[7]); 0.202 ns typical, 0.151 ns fast; shift mode 1.034 ns, every scan flop being a port register there through scan_en |
+| clock-pin slew, typical | 150 ps | 115.9 ps (u_config/cfg_lambda_short[1]) |
+| slew, capacitance, fanout | Liberty's, 8 | none over at any corner |
+| antenna | kit's rules | none over |
+| DRC, LVS | clean | DRC main rules clean (extra rules not run); LVS clean, 204,193 instances, 57,872 nets |
+| static IR drop | 3% per rail | VDD 2.98 mV (0.248%), VSS 6.91 mV (0.576%), fed from an assumed chip grid at 200 um |
+| outline | about 2:1, die at most 2,081,000 um2 | die 2,029.28 x 1,025.48 um (2,080,986 um2), core 2,009.28 x 1,005.48 um, unchanged from 1.0 |
+| pins and abstract | release 1.0's | views/tpp.lef and views/tpp_pins.csv equal the built views |
+| starting utilization | 56% | 56.18% of the frozen core at RTL freeze (r18); 70.51% after routing and repair, spares included |
+| row interval | at most 12 cycles | 12 |
+| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench |
+| cells | about 33,000 (estimate) | 45,836 cells after synthesis with FILTER_LANES = 2 (42,861 logic cells; 52,839 with 3 lanes in r01); 57,512 cells placed in the final database, spares and ties included |
+| clk insertion delay | none set | mean arrival 2.432 ns at the slow corner, 0.994 ns at the fast (port registers) |
+| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 36.091 mW (release 1.2: 35.932 mW, r37; release 1.0: 74.58 mW, r25) |
+| global-route overflow | none | 0 in the flow; the fourth round's incremental route ended with congestion (GRT-0115, a warning); detailed routing 0 violations |
+| saturation of OVERRUNS, PRETRIG_IGNORED, DECISION_IGNORED | at 0xFFFF, DECISION_IGNORED's step of two included | bench run `saturation` passes on RTL and on both gate netlists |
+| APB front end through an rst_n at any pclk edge | the cut access completes, later ones are served | `make reset-race`: 3,520 cases pass (RTL); bench run `reset_pulse` passes on RTL and both gate netlists |
 
-Coverage over all runs of the bench: 99.45% of lines and 98.09% of branches. Mutants: 27 of 30, 18 of 20 in
-control logic; the five survivors change no output for any legal input (runs/r13_post_route_repair.rst).
-The cell count is 39% over the 33,000 estimate with two filter lanes, the smaller of the two settings;
-nothing was padded or cut (runs/r01_synthesis.rst).
+Coverage over all runs of the bench: 99.46% of lines and 98.17% of branches (run 40). Mutants: 26 of 30, 18 of 20 in control logic (run 40). The survivors are listed under Known
+weaknesses. The cell count is 39% over the 33,000 estimate with two filter lanes, the smaller of the two
+settings; nothing was padded or cut (runs/r01_synthesis.rst).
 
 ## Checks not run or not passed
 
@@ -113,35 +114,53 @@ nothing was padded or cut (runs/r01_synthesis.rst).
 - Chip-level timing with the hand-off models: the models are checked against flat timing of the block at
   eight ports (`make views-check`), not in a chip.
 - The flow's `make lvs`, which fails as installed; sign-off's LVS stands.
+- The reset-race simulation on a gate netlist: it runs on RTL only; the bench's `reset_pulse` run is the
+  test of the mend that runs on the netlists.
+- Release 1.2's metal-only ECO procedure (flow/eco_metal*.tcl, signoff/tpp_eco.toml): not run from release
+  1.3; it runs at commit c8a3a0d.
 
 ## Known weaknesses
 
-- No spare cluster lies within 100 um of the three counters in u_config: the greedy cover counts registers
-  within 200 um and not how many spares a change near them needs. Release 1.2's ECO took 12 NAND4 from seven
-  clusters 130 to 360 um away, with spare buffers on the long new nets. The cover also counts registers and
-  not how full a bin is.
-- The ECO's spares are chosen tree by tree and gate by gate, by distance, not by timing. In run 37
-  DECISION_IGNORED's step gates took their spares after its full flag's gates had used cluster 17's NOR2B and
-  buffers, so the step's A21O drives its loads 124 um unbuffered; its counter keeps +0.157 ns. Taking the
-  step gates first gave +0.452 ns in a trial on run 36's base (runs/r38_eco_trials.rst,
-  runs/r38_eco_step_first.patch); that order is not in the release.
-- The ECO does not hold the other nets' wiring: in run 33 the detailed router moved about 50 neighbours
-  besides the nets that the change touched. Run 37's sign-off of the ECO is the check of what that costs:
-  setup moved from +0.073 to +0.072 ns and hold from +0.087 to +0.088 ns.
+- The reset-race simulation runs on RTL in zero delay, two-state, and cuts only reads and writes of CTRL. It
+  splits the registers that pclk clocks at an rst_n fall; presetn falling at a clk edge is not simulated, and
+  rests on the structure that sign-off's crossings check verifies: the request and `down_seen` reach the clk
+  domain only through synchronizers, and the held address, data and direction have no reset.
+- A position-table write that the clk side performs in the cycles just before rst_n falls stays written even
+  when the access ends with PSLVERR (DR-47; doc/interface.rst, Where requests meet). Not tested.
+- Mutant survivor 2, `if (start)` stuck at 0 in the logic of `u_apb.req`, raises the request one pclk cycle
+  later (an access then takes seven pclk cycles instead of six); no test bounds the access time so closely,
+  since the interface gives about six to nine. The other survivors (3, 5, 22, 100 and 103) are those of
+  release 1.2.
+- After its reset the clk side arms only once it has seen `down_seen`, about six clk cycles after rst_n rises
+  when the reset is long. The bound on clk against pclk that this sets was not measured; the reset-race
+  simulation runs at the rated clocks only.
+- The request's crossing is listed under the name of the flop that synthesis merges it into
+  (`u_apb.state[2]`, the state's one-hot WAIT bit), in signoff/tpp_common.toml and constraints/crossings.sdc.
+  A synthesis that encodes the state otherwise renames it; sign-off's crossings check then fails, as it did
+  in run 39.
+- The fourth round's incremental global route allows congestion (run 39 stopped there on GRT-0116); the
+  detailed router and sign-off's routing and DRC checks judge the result.
+- With scan_en timed in the shift mode every scan flop is a port register there: port skew in that mode is
+  1.034 ns (run 40) against its 1.2 ns limit.
+- No spare cluster lies within 100 um of the three counters in u_config, and the greedy cover counts
+  registers within 200 um, not how many spares a change near them needs, nor how full a bin is. Release 1.2's
+  ECO took 12 NAND4 from seven clusters 130 to 360 um away (runs/r37_release.rst); its scripts choose spares by
+  distance, not timing, and do not hold the other nets' wiring (runs/r33_eco_trial.rst, runs/r38_eco_trials.rst).
 - The fourth repair round exists because the rounds time the ports from the reference registers that the
   flow picked after the tree, while sign-off picks them on its own extraction; only the fourth round picks
   them again (doc/floorplan.rst, Post-route repair).
 - The greedy cover puts a few clusters 50 um apart, and registers inside the event-buffer column are up to
   565 um from a cluster.
-- The saturation test (eco/saturating_counters_tb.patch) does not wrap EVENTS, drives each counter by one
+- The saturation test (tests/saturating_counters_tb.patch) does not wrap EVENTS, drives each counter by one
   cause only (pretriggers refused under BIST, decisions with an empty queue, rows inside the 12 cycles), and
   measures the APB read's sampling cycle at one clk-to-pclk phase rather than taking it from the
   specification.
 - In runs 33 and 34 the same inputs at 12 threads gave different global-route checksums and equal routed
   databases.
 
-- The margins are thin: setup +0.073 ns at the slow corner in release 1.2's base (+0.072 ns in the ECO), at
-  `lin_sample[4]` of filter lane 0, and hold +0.087 ns at the fast corner; in release 1.1 setup was
+- The margins are thin: setup +0.064 ns at the slow corner in release 1.3, at the ADC row's clock-gate enable
+  from adc_valid, and hold +0.049 ns at the fast corner; in release 1.2 setup was +0.073 ns at `lin_sample[4]`
+  of filter lane 0, and in release 1.1 it was
   +0.027 ns at a `ped_sample` register of the same lane, after twenty stages of logic from `lin_select`. The
   third round delayed all eleven `ped_sample` registers of that lane in run 37 (3 or 4 buf_2 each). Without latency
   balancing the free-running registers are clocked up to 1.2 ns apart, and this path's capture clock came
@@ -190,26 +209,24 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/tpp.toml --only lock,design,bench,coverage,mutants`, the bench with
-three filter lanes, the patched bench of release 1.2's ECO on the patched RTL (`make eco-bench`), the flow through
-global placement with its checks, `signoff run --early` on the placed database, and the floorplan check's
-self-test. It ends with a line `ci: N passed, N failed`.
+It runs the model's tests, builds the bench that sign-off runs (`make bench-sources`: a copy of the locked bench
+with the saturation and reset-pulse tests added by tests/saturating_counters_tb.patch and
+tests/reset_pulse_tb.patch), then `signoff run signoff/tpp.toml --only lock,design,bench,coverage,mutants`, the
+locked bench with three filter lanes, the reset-race simulation of the APB front end and its self-test (`make
+reset-race`, `make reset-race-selftest`), the flow through global placement with its checks, `signoff run --early`
+on the placed database, and the floorplan check's self-test. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS (`make finish`), four repair
 rounds on the routed database (`make eco` from the sign-off run's own extraction of it, then `make eco2`,
 `make eco3` and `make eco4`, doc/floorplan.rst), then the hand-off views from a parasitics-only sign-off run, then
 `signoff run signoff/tpp.toml` on the last round's database, which holds the built abstract and pin order to
-views/, then the power breakdown and the project's own checks. It then makes release 1.2's metal-only ECO on
-that database (`make eco-sources`, `make eco-synth`, `make eco-metal`), keeps the base's views in
-build/views-base, builds the hand-off views again from the ECO's database, and runs `signoff run
-signoff/tpp_eco.toml` on it with the power breakdown, the floorplan check and the scan shift of the ECO's
-netlist. Each step prints one line (scripts/signoff.sh). The flow and the repair rounds run
+views/, then the power breakdown and the project's own checks, the reset-race simulation among them. Each step
+prints one line (scripts/signoff.sh). The flow and the repair rounds run
 at 12 threads and the sign-off run at 8 jobs; the thread counts are pinned because the router's result
-follows them. In run 37, on a 15-core machine that it shared for part of its time (a trial
-at three threads, a CI rehearsal, and from its ECO part on the base's `--record` run at 4 jobs), the flow took 32 minutes (detailed routing 18), the four rounds 18, 17, 17 and 13,
-the base's views 5, its sign-off run 11 and the project's own checks 6; the ECO part took 29 minutes
-(synthesis 1, `make eco-metal` 11, views 4, sign-off 11, checks 2), 148 minutes in all. Each `--record` and
-`--release` run takes about 10 minutes more. The sign-off
+follows them. In run 40, on a 15-core machine that it shared for its first hour with a trial of the fourth
+round at 4 threads, the flow took 45 minutes (detailed routing 27), the four rounds 18, 12, 12 and 11, the views
+4, the sign-off run 12 and the project's own checks 8, 121 minutes in all. Each `--record` and `--release` run
+takes about 12 minutes more. The sign-off
 configuration leaves out the kit's extra DRC rules (`extra_rules = false`): run on one core, their first
 part had not ended after 78 minutes in run 11.
 
@@ -223,14 +240,15 @@ The project's own checks are:
 | `clock-report-final` | the same on the final database at every corner, from the sign-off extraction |
 | `scan-sim` | scan shift through all eight chains of the final netlist at 40 ns (Icarus) |
 | `four-state` | four-state RTL simulation (Icarus) in which no output is unknown after reset |
+| `reset-race` | rst_n falling at each pclk edge of an APB access in two instances of tpp, each pclk register seeing it on either side of the edge (Icarus, tests/reset_race); the self-test runs it on three patches that put back a cause of failure |
 | `views` | hand-off views (doc/integration.rst): GDS, LEF abstract, Liberty and SPEF per corner, netlists, SDC, pin order, then `views-check` |
 | `power-breakdown` | the sign-off run's power by unit and cell kind (clock tree, gates, free and gated flops, buffers by kind, SRAMs, logic), which must add up to its `power_mw` |
 
 Each has a `-selftest` target (or, for the floorplan check, `check-floorplan-selftest`) that must see it
 fail on a broken input, except the two clock reports, which only report. Other targets: `make bench`,
 `make bench-lanes3`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
-`make eco`, `make eco2`, `make eco3`, `make eco4`, `make eco-sources`, `make eco-bench`, `make eco-synth`, `make eco-metal`
-(doc/integration.rst, Spare cells and metal-only ECOs), `make spare-map` (doc/spare_map.rst), `make
+`make eco`, `make eco2`, `make eco3`, `make eco4`, `make bench-sources`, `make bench-gatesim` (the patched bench on
+a built database's final netlist), `make spare-map` (doc/spare_map.rst), `make
 spare-picture`, `make density-report` (the kit's density rules on the block alone), `make groute` (trial global
 route), `make power-estimate` (workload
 power of an unrouted stage, `ESTIMATE_STAGE=4_cts` by default, from sign-off's activity). Add `FILTER_LANES=3` to build the three-lane variant under
@@ -240,14 +258,15 @@ power of an unrouted stage, `ESTIMATE_STAGE=4_cts` by default, from sign-off's a
 
 | Folder | Contents |
 |---|---|
-| rtl/ | Verilog, one module per file; top `tpp` (the base design) |
-| eco/ | release 1.2's change of function as patches on copies of rtl/ and tb/ |
-| tb/, tests/cases/ | self-checking testbench and its vectors, generated by tests/cases/gen_cases.py from the model |
+| rtl/ | Verilog, one module per file; top `tpp` |
+| eco/ | release 1.2's change of function as a patch on a copy of rtl/, which release 1.3 has in rtl/; it runs at commit c8a3a0d |
+| tb/, tests/cases/ | the locked self-checking testbench and its vectors, generated by tests/cases/gen_cases.py from the model |
+| tests/ | the patches that add the saturation and reset-pulse tests to a copy of the bench, and the reset-race simulation with its self-test patches |
 | model/ | bit-exact reference model and its tests |
 | constraints/ | SDC by mode (`func`, `shift`), the flow's SDC and the views' SDC |
 | flow/ | ORFS configuration, the floorplan, pin, grid, scan and clock hooks, and the post-route repair |
 | scripts/ | project checks and report scripts |
-| signoff/ | sign-off configurations (tpp.toml for the base, tpp_eco.toml for the ECO, shared checks in tpp_common.toml), locked limits and the list of open items |
+| signoff/ | sign-off configurations (tpp.toml, with shared checks in tpp_common.toml; tpp_eco.toml is release 1.2's ECO and runs at commit c8a3a0d), locked limits and the list of open items |
 | doc/ | specification, interface, floorplan, integration notes, design review |
 | runs/ | table of runs and a record of each run that decided something |
 | views/ | LEF abstract and pin order of release 1.0, which every sign-off holds the built views to |
