@@ -17,8 +17,9 @@ north-east, below the candidate and readout pins on the north edge. The ADC rows
 Black marks buffers that the flow added at the top level.
 
 **Status: release 1.3 is signed off.** Run 40 (runs/r40_release.rst) ran `make signoff` once on a clean
-checkout of commit 9a379d1, built from scratch, in 121 minutes. 20 of its 21 steps passed; the one that failed was the sign-off step, on the record alone, whose figures moved with the new RTL and layout. `signoff run --record` renewed
-runs/signoff.csv, and `signoff run --release` on the same database gave SIGNOFF PASS for `tpp` in both modes and
+checkout of commit 9a379d1, built from scratch, in 121 minutes. 20 of its 21 steps passed; the one that failed
+was the sign-off step, on the record alone, whose figures moved with the new RTL and layout. `signoff run
+--record` renewed runs/signoff.csv, and `signoff run --release` on the same database gave SIGNOFF PASS for `tpp` in both modes and
 at every corner, with nothing open (signoff/pending is empty).
 
 | Release | Commit | Run |
@@ -28,28 +29,22 @@ at every corner, with nothing open (signoff/pending is empty).
 | 1.2 | fe4ebd5 | r37 (base and metal-only ECO) |
 | 1.3 | 9a379d1 | r40 |
 
-Release 1.3 mends the APB front end and times scan_en, in a new layout. An rst_n assertion just before a pclk
-edge could leave the request raised outside WAIT, after which the clk side never armed and every APB access
-waited until presetn. The front end now sees rst_n through three pclk stages, the first cleared by rst_n, so that
-every register that reads its view sees one value at an edge; the request is high only in WAIT; after its reset
-the clk side serves nothing until the front end has shown (`down_seen`) that it saw that reset, since a short
-pulse could otherwise let it serve a request that the front end then ended with PSLVERR; and the answer to the
-front end is not cleared by rst_n (doc/specification.rst, Clocks, resets and modes; doc/design_review.rst,
-DR-44 to DR-47). `make reset-race` drops rst_n at ten pclk edges through an access and lets each register that
-pclk clocks see it on either side of the edge, in 3,520 cases; all pass, and on release 1.2's front end 32 of
-800 of its quick cases hang. The shift mode leaves scan_en free, so that its paths from the pin to every scan
-enable and clock-gate test enable are timed at 40 ns against its 10 ns budget (DR-48). Release 1.2's saturating
-counters are in the RTL now; its metal-only ECO scripts (flow/eco_metal*.tcl, eco/, signoff/tpp_eco.toml) stay
-in the tree, outside the build and CI, and run at commit c8a3a0d. The bench that sign-off runs is a copy of the
-locked bench with the saturation test and a reset-pulse test added by patches in tests/ (DR-49). Run 39 (at
-4d1c011, runs/r39_make_signoff.rst) found the misses that 9a379d1 mends: the request's crossing under the name
-that synthesis gives it, the resets in the shift mode's capture paths, a fourth round stopped by congestion,
-and port skew of 0.660 ns behind a weak port-chain buffer.
+Release 1.3 is a new layout with the mended APB front end and scan_en timed in the shift mode. The front end
+sees rst_n through three pclk stages, the first cleared by rst_n, so that every register that reads its view
+sees one value at an edge; the request is high only in WAIT; after its reset the clk side serves nothing until
+the front end has shown (`down_seen`) that it saw that reset; and the answer to the front end is not cleared by
+rst_n (doc/specification.rst, Clocks, resets and modes; doc/design_review.rst, DR-44 to DR-47). `make
+reset-race` drops rst_n at ten pclk edges through an access and lets each register that pclk clocks see it on
+either side of the edge, in 3,520 cases, all passing; its self-test fails on release 1.2's front end. The shift
+mode leaves scan_en free, so that its paths from the pin to every scan enable and clock-gate test enable are
+timed at 40 ns against its 10 ns budget (DR-48). Release 1.2's saturating counters are in the RTL; its
+metal-only ECO scripts (flow/eco_metal*.tcl, eco/, signoff/tpp_eco.toml) stay in the tree, outside the build and
+CI, and run at commit c8a3a0d. The bench that sign-off runs is a copy of the locked bench with the saturation
+and reset-pulse tests added by patches in tests/ (DR-49). Runs 39 and 40 are recorded in runs/.
 
-Release 1.2 put 672 spare gates and diodes and 192 tie cells in 32 clusters into the base layers
-(flow/spares.tcl, doc/floorplan.rst, doc/spare_map.rst), which release 1.3 keeps, all free, and made OVERRUNS,
-PRETRIG_IGNORED and DECISION_IGNORED saturate at 0xFFFF by a metal-only ECO that used 33 of them (run 37,
-runs/r37_release.rst).
+The base layers carry 570 spare gates and 60 antenna diodes in 30 clusters, with 180 tie cells, all free
+(run 40; flow/spares.tcl, doc/floorplan.rst, doc/spare_map.rst). Release 1.2 made its counters saturate by a
+metal-only ECO on 33 of them (run 37, runs/r37_release.rst).
 
 Release 1.1 keeps release 1.0's function, pins and outline, and takes 52% less power. It adds clock gates on
 the registers that only hold (configuration registers and tables, BIST pin registers, the ADC row, SRAM
