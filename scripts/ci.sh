@@ -30,6 +30,8 @@ step function signoff run signoff/tpp.toml --only lock,design,bench,coverage,mut
 step bench-lanes3 make --no-print-directory bench-lanes3
 step reset-race make --no-print-directory reset-race
 step reset-race-selftest make --no-print-directory reset-race-selftest
+step apb-timing make --no-print-directory apb-timing
+step apb-timing-selftest make --no-print-directory apb-timing-selftest
 step flow make --no-print-directory flow-ci
 step early make --no-print-directory early-ci
 step floorplan-selftest make --no-print-directory check-floorplan-selftest
