@@ -20,7 +20,8 @@ and DR-34 to DR-39 record them. The plan of release 1.2 was reviewed before work
 record its findings. Release 1.3's change of the APB front end was worked through rst_n at each pclk edge of an
 access, each pclk register seeing it on either side of the edge; DR-44 to DR-47 record the cases. DR-45 was found by
 the reset-race simulation on the changed design, DR-46 and DR-47 by reasoning over the same cases. DR-48 and DR-49 record the scan_en timing and the
-counters' move into the RTL. Each finding below was worked as a concrete failing case, the plan was changed, and
+counters' move into the RTL. DR-50, found by reasoning over DR-45's mend and measured in run 41, records the
+bound that ``down_seen`` sets on the clk period. Each finding below was worked as a concrete failing case, the plan was changed, and
 the test or run named in the last column covers it. Where a case holds, the fix column says that none is needed.
 A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded in ``runs/``.
 
@@ -478,3 +479,14 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - The bench that sign-off runs is a copy of the locked bench with the saturation and reset-pulse tests
        added by patches (``make bench-sources``), so sign-off runs both on RTL and on the final netlist.
      - sign-off bench (12 runs) and gate simulation of each on both netlists (run 40)
+   * - DR-50
+     - After a short rst_n pulse the front end holds ``down_seen`` high for one pclk period, and an access set up
+       at the second pclk edge after the pulse raises its request as ``down_seen`` falls. The clk side arms only
+       if one clk edge samples ``down_seen`` high and the next the request low. With a clk period above half the
+       pclk period both can miss, and the access waits for PREADY until presetn.
+     - medium
+     - None in the design. The specification bounds the clk period at 0.48 times the pclk period (12 ns at
+       25 ns).
+     - ``make apb-timing`` (run 41: no hang up to 12.6 ns in 48,096 RTL cases, the first at 12.7 ns; its
+       self-test fails at 14 ns); ``make crossing-window`` on run 40's layout: at most 12.285 ns at the fast
+       corner

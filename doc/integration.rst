@@ -108,7 +108,8 @@ Clocks
 ======
 
 ``clk`` enters on the north edge on Metal2 and ``pclk`` on the west edge on Metal3. The two clocks are
-asynchronous to each other. Each has its own tree inside the block, built by the flow from the pin, with
+asynchronous to each other, and the specification bounds the clk period against the pclk period (Clocks, resets
+and modes). Each has its own tree inside the block, built by the flow from the pin, with
 buf_4 to buf_16 buffers and no inverters. The chip's tree must deliver each clock to the block's pin and
 account for the block's insertion delay given here and in the timing models.
 
@@ -213,8 +214,9 @@ Resets
      - Asserts at once, asynchronously, and is released through a two-flop synchronizer on ``clk``. The
        domain leaves reset at the second rising edge of ``clk`` after ``rst_n`` rises. While it is in reset,
        ``cand_valid``, ``ro_valid`` and ``sb_taken`` are low, ``sb_busy`` is high, the row and sideband inputs
-       are ignored and an APB access completes with PSLVERR. The APB front end sees ``rst_n`` through three
-       ``pclk`` stages (see :doc:`specification`, Clocks, resets and modes). SRAM contents are kept.
+       are ignored and an APB access completes with PSLVERR (see :doc:`interface`, APB). The APB front end
+       sees ``rst_n`` through three ``pclk`` stages (see :doc:`specification`, Clocks, resets and modes).
+       SRAM contents are kept.
    * - ``presetn``, active low
      - pclk (APB front end)
      - Asserts at once, asynchronously, and is released through a two-flop synchronizer on ``pclk``. The
@@ -255,7 +257,7 @@ In the shift mode both clocks run at 25 MHz (40 ns), ``test_mode`` is 1, and eve
 above. ``scan_en`` is timed from its pin in this mode, to every scan enable and clock-gate test enable, so it may
 change between shift and capture within its budget. ``make scan-sim`` shifts a pattern through every chain of the final netlist.
 The chip's test controller may wire the chains to its own ports or concatenate them, keeping the clk chains
-apart from the pclk chain.
+apart from the pclk chain. A scan shift changes the SRAM contents, the position table included.
 
 Memory test
 -----------
@@ -486,7 +488,9 @@ Release 1.3: run 40 (``make signoff`` from a clean checkout of commit 9a379d1, b
 ``signoff`` command in the functional and shift modes at the slow, typical and fast corners (SIGNOFF PASS, 31
 checks). Inside the same ``make signoff``, the project's checks above passed on that database, and the
 reset-race simulation and its self-test on the RTL; the views were built from it. Run 39 led there
-(runs/r39_make_signoff.rst).
+(runs/r39_make_signoff.rst). Run 41 ran ``make apb-timing`` and its self-test on release 1.3's RTL, and ``make
+crossing-window`` on run 40's database (runs/r41_apb_timing.rst); these two steps were added to ``make signoff``
+after run 40.
 
 Not run: the kit's extra DRC rules and density, the stricter antenna deck on the nets across the SRAM
 edges, dynamic IR drop and electromigration, and any timing of the models inside a chip. The models were

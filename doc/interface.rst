@@ -168,7 +168,7 @@ edge.
      - clk
      - west
      - 4.1 ns
-     - SRAM: 0 to 3 EB0 to EB3, 4 POS0, 5 POS1, 6 and 7 none
+     - SRAM: 0 to 3 EB0 to EB3, 4 POS0 (hit lane 0), 5 POS1 (hit lane 1), 6 and 7 none
    * - bist_addr
      - in
      - 8
@@ -349,8 +349,12 @@ APB
 ===
 
 The APB front end follows AMBA APB with PREADY and PSLVERR. A transfer takes a setup cycle and one or more access
-cycles, and completes in the cycle in which PREADY is high, for one cycle. A normal access crosses to the clk domain
-and back and completes in about six to nine pclk cycles. PRDATA and PSLVERR are valid only with PREADY.
+cycles, and completes in the cycle in which PREADY is high, for one cycle; its setup phase begins at the rising
+pclk edge after which PSEL is high and PENABLE low. A normal access crosses to the clk domain and back and
+completes in about six to nine pclk cycles. An access that the front end starts while it sees the clk domain in
+reset completes with PSLVERR and no effect after one wait state, or after two when its setup phase begins at the
+edge that completes another access. PRDATA and PSLVERR are valid only with PREADY. pclk may stop between
+transfers.
 
 Registers
 ---------
@@ -473,7 +477,8 @@ Where requests meet
    * - Row and pretrigger presented in the same cycle
      - The row is not part of the new event; the next accepted row is bin 0.
    * - Row and a clear of the event in acquisition in the same cycle
-     - The row belongs to the aborted event; later rows carry no in-event bit.
+     - The row belongs to the aborted event; later rows carry no in-event bit. If the row is the event's last, the
+       clear follows end of drift: the event is not aborted and its list is sent.
    * - Pretrigger and a decision in the same cycle
      - The decision is applied to the queue as it was before the pretrigger; the pretrigger is judged on the state
        before the decision.
@@ -499,17 +504,19 @@ Where requests meet
    * - APB position-table access while BIST is on
      - Refused with PSLVERR, no effect.
    * - APB configuration write during an event
-     - Takes effect at once; rows in the pipeline may use either value. NBINS_M1 of an event already taken is not
-       changed.
+     - Takes effect at once; each sample and each hit in the pipeline may use the old or the new value on its own.
+       NBINS_M1 of an event already taken is not changed.
    * - APB access while the clk domain is in reset
-     - Completes with PSLVERR, no effect. The pclk side sees ``rst_n`` fall two or three pclk edges after it falls.
+     - Completes with PSLVERR, no effect, after the wait states given under APB. The pclk side sees ``rst_n``
+       fall two or three pclk edges after it falls.
    * - ``rst_n`` falls during an APB access
      - The access completes: with PSLVERR if the pclk side sees the reset before the acknowledgment, normally if
        the acknowledgment comes first. A write that the clk domain performed is undone by the reset, except a
        position-table write, which stays written even when the access ends with PSLVERR.
-   * - APB access in the first pclk cycle after the clk domain leaves reset
-     - The pclk side sees the release three or four pclk edges after ``rst_n`` rises; an access that starts before
-       then completes with PSLVERR and no effect, one that starts after is served normally.
+   * - APB access around the rise of ``rst_n``
+     - The pclk side sees the release at the third or fourth pclk edge after ``rst_n`` rises. An access whose
+       setup phase begins at or before the last pclk edge before the rise completes with PSLVERR and no effect, one
+       that begins at the first or second edge after it may do either, and a later one is served normally.
    * - ``presetn`` falls during an APB write
      - The write takes effect completely or not at all; no other register changes.
    * - APB access in the first pclk cycle after ``presetn`` rises

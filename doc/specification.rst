@@ -35,8 +35,10 @@ Clocks, resets and modes
      - 40 ns
      - APB front end only
 
-The clocks are asynchronous to each other. Both resets are active low, asserted asynchronously and released through
-a two-flop reset synchronizer in their own domain. The clk domain leaves reset at the second rising edge of clk
+The clocks are asynchronous to each other. In the functional mode the clk period must be at most 0.48 times the
+pclk period (12 ns with pclk at 25 ns; run 41): with a slower clk, an APB access that follows a short ``rst_n``
+pulse can wait for PREADY until ``presetn`` falls. Both resets are active low, asserted asynchronously and
+released through a two-flop reset synchronizer in their own domain. The clk domain leaves reset at the second rising edge of clk
 after ``rst_n`` rises, and the pclk domain at the second rising edge of pclk after ``presetn`` rises. The APB front
 end sees ``rst_n`` through three pclk stages, the first cleared by ``rst_n``, so that its view changes only at pclk
 edges: it sees the fall at the second or third rising edge of pclk after ``rst_n`` falls, and the release at the
@@ -47,7 +49,8 @@ front end has shown that it has seen that reset.
 the filter state to zero, every register-file entry to zero, the event queue empties, every buffer is free and both
 links drop valid. The SRAM contents, the position table included, are not changed by a reset. While the clk domain
 is in reset, ``sb_busy`` is high, the row and sideband inputs are ignored, and an APB access that the front end
-starts while it sees the domain in reset completes with PSLVERR and has no effect. An input sampled at or before the edge at which the domain leaves reset is ignored; an
+starts while it sees the domain in reset completes with PSLVERR and has no effect (wait states: :doc:`interface`,
+APB). An input sampled at or before the edge at which the domain leaves reset is ignored; an
 input presented in the cycle after that edge is taken normally.
 
 ``presetn`` alone resets only the APB front end. Configuration, status, events and both links carry on. While
@@ -265,7 +268,8 @@ from 0xFFFE ends at 0xFFFF. Release 1.1 and the base design of release 1.2 wrap 
 - An accept marks the event for readout.
 - A clear removes the event from the queue and frees its buffer at once. A clear during acquisition aborts the
   event: rows presented after the clear carry no in-event bit, no candidate list is sent, and a later pretrigger
-  still waits until the aborted event's tagged samples have drained. A clear after end of drift does not stop the
+  still waits until the aborted event's tagged samples have drained, which takes no longer than a list's drain
+  after its last row (Latency and throughput, "drain seen"). A clear after end of drift does not stop the
   event's candidate list.
 
 Readout
@@ -273,7 +277,8 @@ Readout
 
 The event at the head of the queue is read out when it is accepted and its last row has been written to its buffer.
 It is sent as four words per time bin, bins in increasing order, with ``ro_last`` on the fourth word of the last
-bin. When that word is transferred, the event leaves the queue and its buffer is freed. An undecided event at the
+bin. In the cycle after that word is transferred, the end-of-readout pulse takes the event out of the queue and
+frees its buffer, so a pretrigger acting in that cycle does not yet see the buffer free. An undecided event at the
 head holds the readout of the events behind it. Because buffers are allocated from the free mask and the queue keeps
 arrival order, a buffer freed out of order by a clear is reused without disturbing the order.
 
@@ -363,9 +368,9 @@ APB requests cross into the clk domain through a request and acknowledgment hand
 The address, data and direction are held stable until the acknowledgment returns. They are not reset by
 ``presetn``, because the clk domain can still be copying a request when ``presetn`` falls, and after a reset they
 follow the pins again before the next request is raised. The configuration and status registers and
-the position table are in the clk domain. A write takes effect in the clk cycle in which it is performed; rows in
-the pipeline at that cycle may use the old or the new value, so configuration is changed only while no event is
-in acquisition, with NBINS_M1 the exception because each event latches its own.
+the position table are in the clk domain. A write takes effect in the clk cycle in which it is performed; each
+sample and each hit in the pipeline at that cycle may use the old or the new value on its own, so configuration
+is changed only while no event is in acquisition, with NBINS_M1 the exception because each event latches its own.
 
 Position-table accesses are refused with PSLVERR from the action cycle of a taken pretrigger until no tagged sample
 of that event is left, and while BIST is on. A table write writes both copies.

@@ -41,3 +41,4 @@ r38,fe4ebd5 (A); fe4ebd5+runs/r38_eco_step_first.patch (B),2,ECO trials on run 3
 r37,fe4ebd5,2,release run v1.2: make signoff from scratch (26 of 27 steps; base FAIL only on the pending row tpp:slack and the record; ECO OPEN on its record row) then --record and --release of tpp and tpp_eco on the same databases: SIGNOFF PASS tpp 31 passed and tpp_eco 32 passed; base 35.932 mW setup +0.0733 ns hold +0.087 ns; ECO 35.937 mW setup +0.0720 ns hold +0.088 ns with 33 spares and frozen 0 changes,0.0733,0.00,0.087,0,0,986311,r37_release.rst
 r39,4d1c011,2,make signoff from scratch (16 of 18 steps): fourth round stopped on GRT-0116; sign-off on the third round SIGNOFF FAIL on mutants (25 of 30: reset-race logic the locked bench cannot reach) crossings (request merged into u_apb.state[2]; resets in the shift mode's capture paths) port skew 0.660 ns and the record; setup +0.040 ns hold +0.041 ns 35.745 mW; trial of 9a379d1's fourth round on its third round: port skew 0.312 ns setup +0.058 ns,0.0397,,0.041,0,0,,r39_make_signoff.rst
 r40,9a379d1,2,release run v1.3: make signoff from scratch (20 of 21 steps; sign-off FAIL on the record only) then --record and --release on the same database: SIGNOFF PASS tpp; setup +0.0642 ns hold +0.049 ns 36.091 mW port skew 0.330 ns; shift mode with scan_en timed setup +3.057 ns,0.0642,0.00,0.049,0,0,989866,r40_release.rst
+r41,77e427e,2,APB timing of release 1.3: make apb-timing on the RTL (48096 cases; no hang up to a clk period of 12.6 ns; first hang 12.7 ns) and make crossing-window on run 40's database (clk period at most 12.336 / 12.304 / 12.285 ns at the slow / typical / fast corner); the specification states 0.48 times pclk (12 ns),,,,,,,r41_apb_timing.rst

@@ -40,7 +40,9 @@ mode leaves scan_en free, so that its paths from the pin to every scan enable an
 timed at 40 ns against its 10 ns budget (DR-48). Release 1.2's saturating counters are in the RTL; its
 metal-only ECO scripts (flow/eco_metal*.tcl, eco/, signoff/tpp_eco.toml) stay in the tree, outside the build and
 CI, and run at commit c8a3a0d. The bench that sign-off runs is a copy of the locked bench with the saturation
-and reset-pulse tests added by patches in tests/ (DR-49). Runs 39 and 40 are recorded in runs/.
+and reset-pulse tests added by patches in tests/ (DR-49). Runs 39 and 40 are recorded in runs/. Run 41
+(runs/r41_apb_timing.rst) measured, on release 1.3's RTL and layout, the clk period bound and the APB outcomes
+around the clk domain's reset that the documents give.
 
 The base layers carry 570 spare gates and 60 antenna diodes in 30 clusters, with 180 tie cells, all free
 (run 40; flow/spares.tcl, doc/floorplan.rst, doc/spare_map.rst). Release 1.2 made its counters saturate by a
@@ -94,6 +96,7 @@ figures (run 37) are in runs/r37_release.rst and release 1.1's (run 31) in runs/
 | global-route overflow | none | 0 in the flow; the fourth round's incremental route ended with congestion (GRT-0115, a warning); detailed routing 0 violations |
 | saturation of OVERRUNS, PRETRIG_IGNORED, DECISION_IGNORED | at 0xFFFF, DECISION_IGNORED's step of two included | bench run `saturation` passes on RTL and on both gate netlists |
 | APB front end through an rst_n at any pclk edge | the cut access completes, later ones are served | `make reset-race`: 3,520 cases pass (RTL); bench run `reset_pulse` passes on RTL and both gate netlists |
+| APB after a short rst_n pulse, clk up to 0.48 times pclk | no access hangs | `make apb-timing` (r41): 48,096 cases pass, no hang up to 12.6 ns (RTL); `make crossing-window` on r40's layout: at most 12.285 ns (fast corner) |
 
 Coverage over all runs of the bench: 99.46% of lines and 98.17% of branches (run 40). Mutants: 26 of 30, 18 of 20 in control logic (run 40). The survivors are listed under Known
 weaknesses. The cell count is 39% over the 33,000 estimate with two filter lanes, the smaller of the two
@@ -122,13 +125,21 @@ settings; nothing was padded or cut (runs/r01_synthesis.rst).
   domain only through synchronizers, and the held address, data and direction have no reset.
 - A position-table write that the clk side performs in the cycles just before rst_n falls stays written even
   when the access ends with PSLVERR (DR-47; doc/interface.rst, Where requests meet). Not tested.
+- The reset-race bench ends each transfer half a pclk cycle early: it lowers PSEL and PENABLE before the edge
+  that completes the transfer, which AMBA APB does not allow, so the front end's finished-access state ends one
+  cycle sooner there than with a compliant master. The locked bench and the APB timing bench hold both through
+  that edge.
 - Mutant survivor 2, `if (start)` stuck at 0 in the logic of `u_apb.req`, raises the request one pclk cycle
   later (an access then takes seven pclk cycles instead of six); no test bounds the access time so closely,
   since the interface gives about six to nine. The other survivors (3, 5, 22, 100 and 103) are those of
   release 1.2.
-- After its reset the clk side arms only once it has seen `down_seen`, about six clk cycles after rst_n rises
-  when the reset is long. The bound on clk against pclk that this sets was not measured; the reset-race
-  simulation runs at the rated clocks only.
+- After its reset the clk side arms only once it has sampled `down_seen` high and, at the next clk edge, the
+  request low. After a short rst_n pulse `down_seen` is high for one pclk period. The clk period must therefore be
+  at most 0.48 times the pclk period (doc/specification.rst, Clocks, resets and modes). In run 41
+  (runs/r41_apb_timing.rst) `make apb-timing` found no hang in the RTL up to 12.6 ns and a first hang at 12.7 ns.
+  `make crossing-window` on run 40's layout allows 12.285 ns at the fast corner, a margin of 0.285 ns that holds
+  for this layout only: constraints/crossings.sdc bounds each crossing to 7.5 ns and does not hold the two
+  crossings' skew. The sweep runs on the RTL in zero delay.
 - The request's crossing is listed under the name of the flop that synthesis merges it into
   (`u_apb.state[2]`, the state's one-hot WAIT bit), in signoff/tpp_common.toml and constraints/crossings.sdc.
   A synthesis that encodes the state otherwise renames it; sign-off's crossings check then fails, as it did
@@ -208,7 +219,8 @@ It runs the model's tests, builds the bench that sign-off runs (`make bench-sour
 with the saturation and reset-pulse tests added by tests/saturating_counters_tb.patch and
 tests/reset_pulse_tb.patch), then `signoff run signoff/tpp.toml --only lock,design,bench,coverage,mutants`, the
 locked bench with three filter lanes, the reset-race simulation of the APB front end and its self-test (`make
-reset-race`, `make reset-race-selftest`), the flow through global placement with its checks, `signoff run --early`
+reset-race`, `make reset-race-selftest`), the APB timing sweep and its self-test (`make apb-timing`, `make
+apb-timing-selftest`), the flow through global placement with its checks, `signoff run --early`
 on the placed database, and the floorplan check's self-test. It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to GDS (`make finish`), four repair
@@ -216,7 +228,8 @@ rounds on the routed database (`make eco` from the sign-off run's own extraction
 `make eco3` and `make eco4`, doc/floorplan.rst), then the hand-off views from a parasitics-only sign-off run, then
 `signoff run signoff/tpp.toml` on the last round's database, which holds the built abstract and pin order to
 views/, then the power breakdown and the project's own checks, the reset-race simulation among them. Each step
-prints one line (scripts/signoff.sh). The flow and the repair rounds run
+prints one line (scripts/signoff.sh). The crossing window and the APB timing sweep were added to these steps
+after run 40 and have not yet run inside `make signoff` (run 41 ran them alone). The flow and the repair rounds run
 at 12 threads and the sign-off run at 8 jobs; the thread counts are pinned because the router's result
 follows them. In run 40, on a 15-core machine that it shared for its first hour with a trial of the fourth
 round at 4 threads, the flow took 45 minutes (detailed routing 27), the four rounds 18, 12, 12 and 11, the views
@@ -235,12 +248,14 @@ The project's own checks are:
 | `clock-report-final` | the same on the final database at every corner, from the sign-off extraction |
 | `scan-sim` | scan shift through all eight chains of the final netlist at 40 ns (Icarus) |
 | `four-state` | four-state RTL simulation (Icarus) in which no output is unknown after reset |
+| `apb-timing` | APB reads around the clk domain's reset on the RTL (Icarus, tests/apb_timing): no hang after short rst_n pulses up to a clk period of 12 ns, the outcomes around the release of rst_n, the wait states while the clk domain is in reset, and pclk stopping between transfers; the self-test sets the bound to 14 ns, where reads hang |
+| `crossing-window` | the window in which clk must sample `down_seen` twice, from the final database at every corner, one corner a run; it only reports |
 | `reset-race` | rst_n falling at each pclk edge of an APB access in two instances of tpp, each pclk register seeing it on either side of the edge (Icarus, tests/reset_race); the self-test runs it on three patches that put back a cause of failure |
 | `views` | hand-off views (doc/integration.rst): GDS, LEF abstract, Liberty and SPEF per corner, netlists, SDC, pin order, then `views-check` |
 | `power-breakdown` | the sign-off run's power by unit and cell kind (clock tree, gates, free and gated flops, buffers by kind, SRAMs, logic), which must add up to its `power_mw` |
 
 Each has a `-selftest` target (or, for the floorplan check, `check-floorplan-selftest`) that must see it
-fail on a broken input, except the two clock reports, which only report. Other targets: `make bench`,
+fail on a broken input, except the two clock reports and the crossing window, which only report. Other targets: `make bench`,
 `make bench-lanes3`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco`, `make eco2`, `make eco3`, `make eco4`, `make bench-sources`, `make bench-gatesim` (the patched bench on
 a built database's final netlist), `make spare-map` (doc/spare_map.rst), `make
@@ -256,7 +271,7 @@ power of an unrouted stage, `ESTIMATE_STAGE=4_cts` by default, from sign-off's a
 | rtl/ | Verilog, one module per file; top `tpp` |
 | eco/ | release 1.2's change of function as a patch on a copy of rtl/, which release 1.3 has in rtl/; it runs at commit c8a3a0d |
 | tb/, tests/cases/ | the locked self-checking testbench and its vectors, generated by tests/cases/gen_cases.py from the model |
-| tests/ | the patches that add the saturation and reset-pulse tests to a copy of the bench, and the reset-race simulation with its self-test patches |
+| tests/ | the patches that add the saturation and reset-pulse tests to a copy of the bench, the reset-race simulation with its self-test patches, and the APB timing bench |
 | model/ | bit-exact reference model and its tests |
 | constraints/ | SDC by mode (`func`, `shift`), the flow's SDC and the views' SDC |
 | flow/ | ORFS configuration, the floorplan, pin, grid, scan and clock hooks, and the post-route repair |
