@@ -62,6 +62,19 @@ The self-test runs the sweep at 14 ns with the bound set to 14 ns, and the check
 
     apb_timing rejects a bound of 14 ns: apb timing: 16 simulations, 2048 cases, 16 failures
 
+The other parts of the check were run once, by hand, on two copies of the RTL, each with one line changed.
+Neither copy is committed, and the self-test does not run them:
+
+- ``tpp_domain_monitor`` giving ``stage2`` as its view, one pclk edge early: a read set up at edge 0 right after
+  another read is served (ratio sweep at 7.5 and 12 ns only: ``64 simulations, 8160 cases, 160 failures``, all
+  160 in the release part);
+- the front end's refusal from IDLE going through WAIT: every refused read takes one more wait state (ratio
+  sweep at 7.5 ns only: ``48 simulations, 6112 cases, 288 failures``, 128 in the held part and 160 in the
+  release part).
+
+These were run after the record's commit, with the failure count by part that scripts/apb_timing.py prints
+from the next commit on.
+
 Access outcomes
 ===============
 

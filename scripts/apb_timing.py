@@ -193,6 +193,9 @@ def main():
 
     total = sum(len(value) for value in cases.values())
     report.append(f"apb timing: {len(runs)} simulations, {total} cases, {len(failures)} failures")
+    parts = collections.Counter(failure.split()[0] for failure in failures)
+    if parts:
+        report.append("  failures by part: " + ", ".join(f"{part} {parts[part]}" for part in sorted(parts)))
     report += [f"  FAIL {failure}" for failure in failures[:40]]
     report.append("APB TIMING PASS" if not failures else "APB TIMING FAIL")
     with open(os.path.join(out, "report.txt"), "w") as handle:
