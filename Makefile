@@ -216,7 +216,7 @@ place-timing: place
 		$(OPENROAD) scripts/placed_timing.tcl | tee $(WORK_HOME)/place_timing/summary.txt
 	python3 scripts/slack_by_unit.py $(WORK_HOME)/place_timing/endpoints.txt | tee -a $(WORK_HOME)/place_timing/summary.txt
 
-.PHONY: clock-report clock-report-final crossing-window power-sources power-breakdown power-breakdown-selftest power-estimate signoff
+.PHONY: clock-report clock-report-final power-sources power-breakdown power-breakdown-selftest power-estimate signoff
 
 # insertion delay and skew at every sink, from the built tree
 clock-report: cts
@@ -234,18 +234,6 @@ clock-report-final:
 		TPP_ODB=$(CLOCK_ODB) TPP_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef TPP_CORNER=$${corner%%_*} FLOW_HOME=$(FLOW_HOME) \
 			$(OPENROAD) scripts/clock_report.tcl > $(WORK_HOME)/clock/clock_report_$${corner%%_*}.txt || exit 1; \
 		cat $(WORK_HOME)/clock/clock_report_$${corner%%_*}.txt; \
-	done
-
-# the window in which clk must sample the front end's down_seen twice (the clk period bound of the
-# specification), at every corner on the final database, one corner a run
-CROSS_ODB ?= $(ECO_RESULTS)/6_final.odb
-CROSS_SPEF_DIR ?= build/signoff/tpp/parasitics
-crossing-window:
-	mkdir -p $(WORK_HOME)/crossing
-	for corner in slow typ fast; do \
-		TPP_ODB=$(CROSS_ODB) TPP_SPEF_DIR=$(CROSS_SPEF_DIR) TPP_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
-			$(OPENROAD) scripts/crossing_window.tcl > $(WORK_HOME)/crossing/window_$$corner.txt || exit 1; \
-		grep "^WINDOW" $(WORK_HOME)/crossing/window_$$corner.txt || exit 1; \
 	done
 
 # the committed feed points must match the floorplan's straps
@@ -437,19 +425,24 @@ reset-race-selftest:
 		echo "reset_race rejects tests/reset_race/$$patch.patch: $$(grep '^reset race:' build/reset-race-selftest/$$patch.log)"; \
 	done
 
-# APB timing around the clk domain's reset (tests/apb_timing): the clk period bound of the specification, the
-# access outcomes around the release of rst_n, the wait states while the clk domain is in reset, and pclk stopping
+# APB timing around the two resets (tests/apb_timing): the clk period bound of the specification, the resets
+# released close together in either order, the access outcomes around the release of rst_n, the wait states while
+# the clk domain is in reset, and pclk stopping
 apb-timing:
 	python3 scripts/apb_timing.py --out build/apb-timing --jobs $(NUM_CORES)
 
-# the bound set above the first period that hangs must fail
+# release 1.3's front end, whose down_seen the clk side can miss when the two resets are released close together,
+# must fail the both sweep at a clk period of 12 ns
 apb-timing-selftest:
-	if python3 scripts/apb_timing.py --out build/apb-timing-selftest --jobs $(NUM_CORES) --bound 14000 \
-		--ratio-periods 14000 --only-ratio > build/apb-timing-selftest.log 2>&1; then \
-		echo "apb_timing passed with a bound of 14 ns"; exit 1; fi
+	if python3 scripts/apb_timing.py --out build/apb-timing-selftest --jobs $(NUM_CORES) --parts both \
+		--both-periods 12000 --patch tests/apb_timing/release_1_3_front_end.patch \
+		> build/apb-timing-selftest.log 2>&1; then \
+		echo "apb_timing passed with release 1.3's front end"; exit 1; fi
 	grep -qx "APB TIMING FAIL" build/apb-timing-selftest.log || { \
-		echo "apb_timing did not run with a bound of 14 ns"; exit 1; }
-	echo "apb_timing rejects a bound of 14 ns: $$(grep '^apb timing:' build/apb-timing-selftest.log)"
+		echo "apb_timing did not run with release 1.3's front end"; exit 1; }
+	grep -q "^  FAIL both .*hang" build/apb-timing-selftest.log || { \
+		echo "apb_timing failed release 1.3's front end without a hang"; exit 1; }
+	echo "apb_timing rejects release 1.3's front end: $$(grep '^apb timing:' build/apb-timing-selftest.log)"
 
 # the flow to GDS, the project's own checks and the sign-off run, from a clean checkout
 signoff:

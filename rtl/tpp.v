@@ -570,6 +570,7 @@ module tpp #(
     wire [29:0] apb_wdata;
     wire        apb_write;
     wire        apb_down_seen;
+    wire        apb_down_taken;
     wire        apb_ack;
     wire [31:0] apb_rdata;
     wire        apb_err;
@@ -593,7 +594,8 @@ module tpp #(
         .ack           (apb_ack),
         .ack_rdata     (apb_rdata),
         .ack_err       (apb_err),
-        .down_seen     (apb_down_seen)
+        .down_seen     (apb_down_seen),
+        .down_taken    (apb_down_taken)
     );
 
     tpp_config u_config (
@@ -602,6 +604,7 @@ module tpp #(
         .scan_en    (scan_en),
         .req              (apb_req),
         .front_down       (apb_down_seen),
+        .down_taken       (apb_down_taken),
         .req_addr         (apb_addr),
         .req_wdata        (apb_wdata),
         .req_write        (apb_write),

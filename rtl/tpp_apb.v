@@ -19,7 +19,8 @@ module tpp_apb (
     input  wire        ack,
     input  wire [31:0] ack_rdata,
     input  wire        ack_err,
-    output reg         down_seen
+    output reg         down_seen,
+    input  wire        down_taken
 );
 
     localparam IDLE = 2'd0;
@@ -43,6 +44,17 @@ module tpp_apb (
         .q     (ack_sync)
     );
 
+    wire taken_sync;
+
+    tpp_sync #(
+        .WIDTH (1)
+    ) u_sync_taken (
+        .clk   (pclk),
+        .rst_n (rst_n),
+        .d     (down_taken),
+        .q     (taken_sync)
+    );
+
     // an abandoned request may still be acknowledged after a reset, so a new
     // request waits until the synchronizer shows the acknowledgment itself
     reg [1:0] warm;
@@ -56,17 +68,24 @@ module tpp_apb (
     end
 
     // clk_domain_up changes only at pclk edges (tpp_domain_monitor), so that the start, the state, the request
-    // and the answer all take one value of it at an edge
-    wire start = (state == IDLE) & psel_q & ((current & ~ack_sync) | ~clk_domain_up);
+    // and the answer all take one value of it at an edge. A request waits while down_seen is high.
+    wire start = (state == IDLE) & psel_q & ((current & ~ack_sync & ~down_seen) | ~clk_domain_up);
 
     // down_seen tells the clk side that this side has seen the clk domain in reset, or is in reset itself, and
-    // holds no request: the clk side serves nothing until it has seen this after its own reset, so that it never
-    // serves a request that was raised before this side saw the reset and is then ended with PSLVERR
+    // holds no request: the clk side serves nothing after its own reset until it has taken this through its
+    // synchronizer (tpp_config, reset_seen), so that it never serves a request that was raised before this side
+    // saw the reset and that this side then ends with PSLVERR. down_seen stays high until the clk side's answer,
+    // down_taken, has come back through u_sync_taken while the view shows the clk domain up, so the clk side
+    // takes it at any clock ratio and any spacing of the two resets. down_taken is cleared by the clk domain's
+    // reset, which reaches u_sync_taken within a pclk period of the view's first stage, and the view stays down
+    // for at least two pclk edges after that: a high seen while the view is up is the answer to this reset.
     always @(posedge pclk or negedge rst_n) begin
         if (!rst_n)
             down_seen <= 1'b1;
-        else
-            down_seen <= ~clk_domain_up;
+        else if (!clk_domain_up)
+            down_seen <= 1'b1;
+        else if (taken_sync)
+            down_seen <= 1'b0;
     end
 
     // pin registers

@@ -5,6 +5,7 @@ module tpp_config (
 
     input  wire         req,
     input  wire         front_down,
+    output wire         down_taken,
     input  wire [11:2]  req_addr,
     input  wire [29:0]  req_wdata,
     input  wire         req_write,
@@ -91,6 +92,9 @@ module tpp_config (
         else if (front_down_sync)
             reset_seen <= 1'b1;
     end
+
+    // the answer to down_seen: the front end holds down_seen until it has taken this (tpp_apb, u_sync_taken)
+    assign down_taken = reset_seen;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

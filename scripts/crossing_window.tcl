@@ -1,6 +1,7 @@
-# The window in which clk must sample the front end's down_seen twice, on a routed database at one corner.
-#
-# After a short rst_n pulse the front end holds down_seen high for one pclk period, from pclk edge e3 to e4, and
+# The window in which clk must sample the front end's down_seen twice, on a routed database at one corner, for
+# release 1.3's front end (commit 09aad3e, make crossing-window). The current front end holds down_seen until the
+# clk side's answer has come back (tpp_apb, u_sync_taken), so it has no such window, and this script is neither
+# in the build nor in make signoff. In release 1.3, after a short rst_n pulse the front end holds down_seen high for one pclk period, from pclk edge e3 to e4, and
 # the request can rise at e4. tpp_config arms only if one clk edge samples down_seen high and the next samples the
 # request low (tpp_config: armed needs reset_seen, set from the synchronized down_seen, and a low synchronized
 # request). Two clk edges must therefore fit in the window

@@ -4,7 +4,8 @@
 // transfer, lowering them 0.1 ns after it unless the next transfer's setup phase begins there. A transfer's setup
 // phase begins at rising pclk edge s when its setup values are first sampled at edge s + 1.
 //
-// plusargs: +mode=ratio|release|held|stop, +clk_ps=P (clk period, ps), +phase=PS (clk's offset, ps)
+// plusargs: +mode=ratio|release|held|stop|both, +clk_ps=P (clk period, ps), +phase=PS (clk's offset, ps),
+//   +offset=PS (both: rst_n's rise after a pclk edge, ps)
 //   ratio:   rst_n pulses low for a width and at an offset from a pclk edge, then three reads of CTRL follow one
 //            another, the first set up at the K-th pclk edge after rst_n rises; prints one RATIO line a case
 //   release: rst_n is low for 200 ns and rises at an offset from a pclk edge; a read of CTRL is set up at edge J
@@ -14,6 +15,10 @@
 //            states of each
 //   stop:    pclk stops low for 1 us between transfers, with or without an rst_n pulse while it is stopped, and
 //            three reads of CTRL follow one another from the K-th pclk edge after it restarts; prints STOP lines
+//   both:    rst_n and presetn fall together and stay low for about 130 ns; rst_n rises at the offset after a
+//            pclk edge, and presetn D ns after it (D from -52 to +52 ns, 0.4 ns steps: either order). Three reads
+//            of CTRL follow a write of it, the first read set up at edge K = 0, 1 or 2 in turn (0: the first pclk edge
+//            after presetn rises); prints one BOTH line a case
 `timescale 1ns/1ps
 
 module tpp_apb_timing_tb;
@@ -61,6 +66,8 @@ module tpp_apb_timing_tb;
   string mode;
   int clk_ps;
   int phase_ps;
+
+  int offset_ps;
 
   // rising pclk edges at 12.5 ns + 25 ns * n, counted from 1
   // pclk stops low while pclk_run is 0
@@ -301,9 +308,53 @@ module tpp_apb_timing_tb;
       end
   endtask
 
+  // both: the two resets released close together, in either order
+  task automatic both_cases();
+    logic [31:0] rdata;
+    logic error, hung;
+    int waits, done, release_edge, k;
+    real delta, rise_p;
+    string result;
+    k = 0;
+    for (int step = -130; step <= 130; step++) begin
+      delta = 0.4 * step;
+      full_reset();
+      transfer(edges + 1, 1'b1, CTRL_BEFORE, rdata, error, hung, waits, done);
+      // both fall together 10.1 ns after a pclk edge; rst_n rises at the offset after the edge 6 periods later
+      @(posedge pclk);
+      #10.1;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      rise_p = 6.0 * PCLK_NS - 10.1 + offset_ps / 1000.0 + delta;
+      fork
+        begin
+          #(6.0 * PCLK_NS - 10.1 + offset_ps / 1000.0);
+          rst_n = 1'b1;
+        end
+        begin
+          #(rise_p);
+          presetn = 1'b1;
+          // the edges counted so far are those at or before presetn's rise
+          release_edge = edges;
+          result = "";
+          done = release_edge + 1 + k;
+          for (int n = 0; n < 3; n++) begin
+            transfer(done, 1'b0, 'x, rdata, error, hung, waits, done);
+            result = {result, n ? " " : "", outcome(hung, error, rdata)};
+            if (hung)
+              break;
+          end
+        end
+      join
+      $display("BOTH clk_ps=%0d phase=%0d offset=%0d delta=%0.1f setup=%0d: %0s", clk_ps, phase_ps, offset_ps,
+               delta, k, result);
+      k = (k + 1) % 3;
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("mode=%s", mode))
-      $fatal(1, "APB TIMING FAIL: +mode=ratio, release, held or stop is needed");
+      $fatal(1, "APB TIMING FAIL: +mode=ratio, release, held, stop or both is needed");
     #1;
     if (mode == "ratio")
       ratio_cases();
@@ -313,6 +364,11 @@ module tpp_apb_timing_tb;
       held_cases();
     else if (mode == "stop")
       stop_cases();
+    else if (mode == "both") begin
+      if (!$value$plusargs("offset=%d", offset_ps) || offset_ps < 0 || offset_ps >= 25000)
+        $fatal(1, "APB TIMING FAIL: +offset=0 to 24999 (ps) is needed with +mode=both");
+      both_cases();
+    end
     else
       $fatal(1, "APB TIMING FAIL: unknown mode %0s", mode);
     $display("APB TIMING DONE mode=%0s clk_ps=%0d phase=%0d", mode, clk_ps, phase_ps);
