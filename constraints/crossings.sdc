@@ -10,10 +10,10 @@ set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_apb/req* u_apb/state
 set_false_path -hold -from [get_cells {u_apb/req* u_apb/state* u_apb/down_seen*}] -to [get_clocks clk]
 
 # The acknowledge, read data and error come from clk registers that hold still until the request falls.
-# reset_seen, the clk side's answer to down_seen, crosses through a synchronizer of its own (u_apb/u_sync_taken).
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_config/ack* u_config/reset_seen*}] -to [get_clocks pclk]
+# down_taken, the clk side's answer to down_seen, crosses through a synchronizer of its own (u_apb/u_sync_taken).
+set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_config/ack* u_config/down_taken*}] -to [get_clocks pclk]
 # no hold relation between the asynchronous clocks
-set_false_path -hold -from [get_cells {u_config/ack* u_config/reset_seen*}] -to [get_clocks pclk]
+set_false_path -hold -from [get_cells {u_config/ack* u_config/down_taken*}] -to [get_clocks pclk]
 
 # resets
 

@@ -73,10 +73,10 @@ module tpp_apb (
 
     // down_seen tells the clk side that this side has seen the clk domain in reset, or is in reset itself, and
     // holds no request: the clk side serves nothing after its own reset until it has taken this through its
-    // synchronizer (tpp_config, reset_seen), so that it never serves a request that was raised before this side
+    // synchronizer (tpp_config, down_taken), so that it never serves a request that was raised before this side
     // saw the reset and that this side then ends with PSLVERR. down_seen stays high until the clk side's answer,
     // down_taken, has come back through u_sync_taken while the view shows the clk domain up, so the clk side
-    // takes it at any clock ratio and any spacing of the two resets. down_taken is cleared by the clk domain's
+    // takes it whatever the clock ratio and the spacing of the two resets. down_taken is cleared by the clk domain's
     // reset, which reaches u_sync_taken within a pclk period of the view's first stage, and the view stays down
     // for at least two pclk edges after that: a high seen while the view is up is the answer to this reset.
     always @(posedge pclk or negedge rst_n) begin

@@ -5,7 +5,7 @@ module tpp_config (
 
     input  wire         req,
     input  wire         front_down,
-    output wire         down_taken,
+    output reg          down_taken,
     input  wire [11:2]  req_addr,
     input  wire [29:0]  req_wdata,
     input  wire         req_write,
@@ -83,18 +83,16 @@ module tpp_config (
     // A request left over from before a reset is not served: the bus must be seen idle once the synchronizer
     // output is valid, and after the front end has shown that it saw this reset, since until then it can still
     // raise a request that it will end with PSLVERR when the reset reaches it.
+    // down_taken says that this side has taken down_seen since its reset; it is also the answer to the front end,
+    // which holds down_seen until it has taken this through its own synchronizer (tpp_apb, u_sync_taken)
     reg [1:0] warm;
-    reg       reset_seen;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            reset_seen <= 1'b0;
+            down_taken <= 1'b0;
         else if (front_down_sync)
-            reset_seen <= 1'b1;
+            down_taken <= 1'b1;
     end
-
-    // the answer to down_seen: the front end holds down_seen until it has taken this (tpp_apb, u_sync_taken)
-    assign down_taken = reset_seen;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -286,7 +284,7 @@ module tpp_config (
         end else begin
             pos_read1 <= pos_access & ~bus_write;
             pos_read2 <= pos_read1;
-            if (!req_sync && warm[1] && reset_seen)
+            if (!req_sync && warm[1] && down_taken)
                 armed <= 1'b1;
             else if (serve)
                 armed <= 1'b0;

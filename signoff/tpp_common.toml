@@ -48,7 +48,7 @@ reason = "APB accesses are word aligned and no register is wider than 30 bits"
 # crossings between clk and pclk, and the reset releases
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.state[2]", "u_config.ack", "u_apb.down_seen", "u_config.reset_seen"]
+from = ["u_apb.state[2]", "u_config.ack", "u_apb.down_seen", "u_config.down_taken"]
 reason = "the APB request (high exactly in WAIT, so synthesis makes it the state's one-hot WAIT flop u_apb.state[2]), its acknowledge, the front end's sign that it has seen the clk domain's reset and the clk side's answer to that sign each cross through a two-flop synchronizer"
 
 [[crossing]]
