@@ -216,7 +216,7 @@ place-timing: place
 		$(OPENROAD) scripts/placed_timing.tcl | tee $(WORK_HOME)/place_timing/summary.txt
 	python3 scripts/slack_by_unit.py $(WORK_HOME)/place_timing/endpoints.txt | tee -a $(WORK_HOME)/place_timing/summary.txt
 
-.PHONY: clock-report clock-report-final power-sources power-breakdown power-breakdown-selftest power-estimate signoff
+.PHONY: clock-report clock-report-final answer-reach power-sources power-breakdown power-breakdown-selftest power-estimate signoff
 
 # insertion delay and skew at every sink, from the built tree
 clock-report: cts
@@ -234,6 +234,18 @@ clock-report-final:
 		TPP_ODB=$(CLOCK_ODB) TPP_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef TPP_CORNER=$${corner%%_*} FLOW_HOME=$(FLOW_HOME) \
 			$(OPENROAD) scripts/clock_report.tcl > $(WORK_HOME)/clock/clock_report_$${corner%%_*}.txt || exit 1; \
 		cat $(WORK_HOME)/clock/clock_report_$${corner%%_*}.txt; \
+	done
+
+# how soon the clk domain's reset reaches the front end's synchronizer of down_taken, against the front end's view
+# of rst_n (the handshake of down_seen), at every corner on the final database, one corner a run; it only reports
+ANSWER_ODB ?= $(ECO_RESULTS)/6_final.odb
+ANSWER_SPEF_DIR ?= build/signoff/tpp/parasitics
+answer-reach:
+	mkdir -p $(WORK_HOME)/answer
+	for corner in slow typ fast; do \
+		TPP_ODB=$(ANSWER_ODB) TPP_SPEF_DIR=$(ANSWER_SPEF_DIR) TPP_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+			$(OPENROAD) scripts/answer_reach.tcl > $(WORK_HOME)/answer/reach_$$corner.txt || exit 1; \
+		grep "^REACH" $(WORK_HOME)/answer/reach_$$corner.txt || exit 1; \
 	done
 
 # the committed feed points must match the floorplan's straps

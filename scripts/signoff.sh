@@ -56,6 +56,8 @@ step power-sources make --no-print-directory power-sources
 step clock-report make --no-print-directory clock-report
 step clock-report-final make --no-print-directory clock-report-final NUM_CORES="$jobs" \
   CLOCK_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
+step answer-reach make --no-print-directory answer-reach \
+  ANSWER_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step scan-shift make --no-print-directory scan-sim SCAN_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step scan-shift-selftest make --no-print-directory scan-sim-selftest SCAN_ODB=build/flow/results/ihp-sg13g2/tpp/$variant/6_final.odb
 step four-state make --no-print-directory four-state
