@@ -97,7 +97,7 @@ log_cmd remove_fillers
 # Layer adjustments as in global_route.tcl, so that the global route here sees the same capacities.
 source_env_var_if_exists FASTROUTE_TCL
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 

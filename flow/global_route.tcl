@@ -4,9 +4,11 @@
 # tiles. A region adjustment for just those places corrupts the router's capacities (run 10).
 # Metal5 keeps 0.05 only: run 12 overflowed 53 tiles, 41 of them on Metal5, one track each, at the east
 # mouths of the channels between the event-buffer SRAMs (x 835-842 um); a trial route of its tree database
-# with 0.05 gave none.
+# with 0.05 gave none. Metal3 keeps 0.35: on commit 90309cb the incremental route after the flow's
+# repair_timing stopped on 9 tiles one track over on Metal3 and Metal5 at the same mouths (y 338-490 um), and
+# a full route of that database with 0.4 left 3 tiles over, with 0.38 3, and with 0.35 none.
 set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 
@@ -35,19 +37,3 @@ foreach tpp_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 puts "global_route.tcl: routing blocked east of $tpp_obstruction_east um on $tpp_blocked layers"
 
-# The flow's incremental routes after its own repairs (the flow's global_route.tcl) stop on any overflow. On
-# commit 90309cb they stopped there (GRT-0232) after repair_timing's 72 hold and 30 setup buffers: 9 tiles one
-# track over on Metal3 and Metal5 at x 835-842 um, y 338-490 um, the east mouths of the channels between the
-# event-buffer SRAMs, and a full route of that database from scratch still left 3 tiles over. The first, full
-# route must still end with no overflow. The incremental routes allow congestion, as the repair rounds' do
-# (flow/eco.tcl); the detailed router clears a small overflow, and sign-off's routing and DRC checks judge the
-# result.
-if { [info procs tpp_flow_global_route] eq "" } {
-  rename global_route tpp_flow_global_route
-  proc global_route { args } {
-    if { [lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0 } {
-      lappend args -allow_congestion
-    }
-    uplevel 1 [list tpp_flow_global_route {*}$args]
-  }
-}
