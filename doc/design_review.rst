@@ -21,7 +21,8 @@ record its findings. Release 1.3's change of the APB front end was worked throug
 access, each pclk register seeing it on either side of the edge; DR-44 to DR-47 record the cases. DR-45 was found by
 the reset-race simulation on the changed design, DR-46 and DR-47 by reasoning over the same cases. DR-48 and DR-49 record the scan_en timing and the
 counters' move into the RTL. DR-50, found by reasoning over DR-45's mend and measured in run 41, records the
-bound that ``down_seen`` sets on the clk period. Each finding below was worked as a concrete failing case, the plan was changed, and
+bound that ``down_seen`` set on the clk period in release 1.3. DR-51, found by an RTL simulation that released
+``presetn`` shortly before ``rst_n``, records the handshake that replaced that bound. Each finding below was worked as a concrete failing case, the plan was changed, and
 the test or run named in the last column covers it. Where a case holds, the fix column says that none is needed.
 A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded in ``runs/``.
 
@@ -435,7 +436,7 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - The front end sees ``rst_n`` through three pclk stages (``tpp_domain_monitor``), the first cleared by
        ``rst_n``, so that every register that reads the view sees one value at an edge; ``req`` is high only in
        WAIT.
-     - reset-race simulation (``make reset-race``: 3,520 cases, rst_n at ten edges through an access, each pclk
+     - reset-race simulation (``make reset-race``: 3,840 cases in run 42, rst_n at ten edges through an access, each pclk
        register on either side of the edge); it fails on release 1.2's front end
        (tests/reset_race/release_1_2_front_end.patch, ``make reset-race-selftest``)
    * - DR-45
@@ -470,23 +471,42 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
      - high
      - constraints/shift.sdc leaves scan_en free, so the shift mode times its paths at 40 ns against the 10 ns
        input delay, at every corner; the flow repairs hold from it as before.
-     - sign-off in the shift mode at every corner (run 40: setup +3.057 ns at the slow corner, hold +0.049 ns
-       at the fast; run 39 as well)
+     - sign-off in the shift mode at every corner (run 42: setup +2.245 ns at the slow corner, hold +0.060 ns
+       at the fast; runs 39 and 40 as well)
    * - DR-49
      - Release 1.2's counters moved from the metal-only ECO into the RTL: the saturation test ran in the ECO's
        sign-off only, which release 1.3 no longer builds.
      - medium
      - The bench that sign-off runs is a copy of the locked bench with the saturation and reset-pulse tests
        added by patches (``make bench-sources``), so sign-off runs both on RTL and on the final netlist.
-     - sign-off bench (12 runs) and gate simulation of each on both netlists (run 40)
+     - sign-off bench (12 runs) and gate simulation of each on both netlists (runs 40 and 42)
    * - DR-50
      - After a short rst_n pulse the front end holds ``down_seen`` high for one pclk period, and an access set up
        at the second pclk edge after the pulse raises its request as ``down_seen`` falls. The clk side arms only
        if one clk edge samples ``down_seen`` high and the next the request low. With a clk period above half the
        pclk period both can miss, and the access waits for PREADY until presetn.
      - medium
-     - None in the design. The specification bounds the clk period at 0.48 times the pclk period (12 ns at
-       25 ns).
-     - ``make apb-timing`` (run 41: no hang up to 12.6 ns in 48,096 RTL cases, the first at 12.7 ns; its
-       self-test fails at 14 ns); ``make crossing-window`` on run 40's layout: at most 12.285 ns at the fast
-       corner
+     - Release 1.3 bounded the clk period at 0.48 times the pclk period. DR-51's handshake removes the cause:
+       ``down_seen`` now stays high until the clk side's answer has come back.
+     - ``make apb-timing`` (run 41 on release 1.3: no hang up to 12.6 ns in 48,096 RTL cases, the first at
+       12.7 ns; run 42 on the mended RTL: no hang up to 80 ns)
+   * - DR-51
+     - ``presetn`` rises shortly before ``rst_n``: the pclk domain's reset holds the view's last two stages at
+       "up", so the front end never sees the clk domain's reset, and ``down_seen`` falls at the second pclk edge
+       after ``presetn`` rises, before the clk side, still leaving reset, has sampled it. The clk side never
+       arms, and the first access waits for PREADY until a reset (release 1.3's RTL in run 42's both sweep: 364
+       of 8,352 cases hang at a clk period of 12 ns). ``down_seen`` crossed as a pulse whose length the clk side
+       did not control.
+     - high
+     - The clk side's register that records ``down_seen`` since its reset, ``down_taken``, goes back through a
+       synchronizer in pclk (``u_sync_taken``).
+       ``down_seen`` rises with the view's fall or the front end's own reset and stays high until that answer is
+       seen while the view shows the clk domain up; no request is raised meanwhile. The answer is cleared by
+       the clk domain's reset, which reaches the synchronizer within a pclk period of the view's first stage
+       (constraints/crossings.sdc; ``make answer-reach``, run 42: 21.418 ns to spare at the slow corner), and the
+       view stays down for two pclk edges after that, so an answer seen with the view up is the answer to this
+       reset.
+     - ``make apb-timing``, both sweep (run 42: both resets released from 52 ns apart in either order, 66,816
+       cases at eight clk periods from 7.5 to 75 ns, no hang); its self-test fails on release 1.3's front end
+       (tests/apb_timing/release_1_3_front_end.patch: 364 of 8,352 cases hang at 12 ns); reset-race simulation
+       (3,840 cases)

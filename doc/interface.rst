@@ -515,13 +515,16 @@ Where requests meet
        position-table write, which stays written even when the access ends with PSLVERR.
    * - APB access around the rise of ``rst_n``
      - The pclk side sees the release at the third or fourth pclk edge after ``rst_n`` rises. An access whose
-       setup phase begins at or before the last pclk edge before the rise completes with PSLVERR and no effect, one
-       that begins at the first or second edge after it may do either, and a later one is served normally.
+       setup phase begins at or before the last pclk edge before the rise completes with PSLVERR and no effect,
+       one that begins at the first or second edge after it may do either, and a later one is served normally.
+       When ``presetn`` was low at one of the four pclk edges before the setup phase begins, an access that
+       begins at or before the last edge before the rise may also do either.
    * - ``presetn`` falls during an APB write
      - The write takes effect completely or not at all; no other register changes.
    * - APB access in the first pclk cycle after ``presetn`` rises
-     - PREADY stays low until the pclk domain has left reset and any abandoned handshake has finished; the access
-       then completes normally.
+     - PREADY stays low until the pclk domain has left reset, any abandoned handshake has finished and the clk
+       domain has answered the front end's sign that it was in reset; the access then completes normally, or
+       with PSLVERR while the pclk side sees the clk domain in reset (rows above).
    * - Row, sideband or BIST input in the first cycle after the clk domain leaves reset
      - Taken normally; inputs sampled at or before the edge at which the domain leaves reset are ignored.
    * - BIST access and normal operation

@@ -35,15 +35,16 @@ Clocks, resets and modes
      - 40 ns
      - APB front end only
 
-The clocks are asynchronous to each other. In the functional mode the clk period must be at most 0.48 times the
-pclk period (12 ns with pclk at 25 ns; run 41): with a slower clk, an APB access that follows a short ``rst_n``
-pulse can wait for PREADY until ``presetn`` falls. Both resets are active low, asserted asynchronously and
-released through a two-flop reset synchronizer in their own domain. The clk domain leaves reset at the second rising edge of clk
+The clocks are asynchronous to each other. In the functional mode the clk period may be up to three times the
+pclk period (75 ns with pclk at 25 ns; run 42 measured the APB front end to 80 ns). Both resets are active low,
+asserted asynchronously and released through a two-flop reset synchronizer in their own domain, in any order and
+at any spacing. The clk domain leaves reset at the second rising edge of clk
 after ``rst_n`` rises, and the pclk domain at the second rising edge of pclk after ``presetn`` rises. The APB front
 end sees ``rst_n`` through three pclk stages, the first cleared by ``rst_n``, so that its view changes only at pclk
 edges: it sees the fall at the second or third rising edge of pclk after ``rst_n`` falls, and the release at the
 third or fourth after ``rst_n`` rises. After each of its resets the clk domain serves no APB request until the
-front end has shown that it has seen that reset.
+front end has shown that it has seen that reset, and the front end holds that sign, and raises no request, until
+the clk domain has answered it through a synchronizer.
 
 ``rst_n`` alone resets the whole clk domain: configuration registers return to their reset values, counters to zero,
 the filter state to zero, every register-file entry to zero, the event queue empties, every buffer is free and both
