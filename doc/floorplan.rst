@@ -148,11 +148,14 @@ the SRAMs and their keep-outs), and scan, repair and the clock tree add about 0.
 logic in its region while leaving room for the cells that repair adds. Timing-driven placement is off.
 The tracks are on the cells' own grid (0.48 um in x and
 0.42 um in y on Metal1 to Metal5). Placement sees a routing adjustment of 0.3 on Metal2 to Metal5, and the
-global router 0.5 on Metal2, 0.4 on Metal3, 0.15 on Metal4 and 0.05 on Metal5 (``flow/global_route.tcl``).
-Metal2 and Metal3 keep more tracks than usual because every net that passes an SRAM goes through a street
-or a channel (run 09 overflowed 137 tiles there at 0.65 and 0.5); Metal5 keeps nearly all of its tracks
-because the horizontal routes out of the channels between the event-buffer SRAMs all leave through the
-channels' east mouths, where run 12 overflowed 53 tiles by one track each at 0.15. Signals use Metal2 to
+global router 0.5 on Metal2, 0.35 on Metal3, 0.15 on Metal4 and 0.05 on Metal5 (``flow/global_route.tcl``,
+and the same in the repair rounds). Metal2 and Metal3 keep more tracks than usual because every net that
+passes an SRAM goes through a street or a channel (run 09 overflowed 137 tiles there at 0.65 and 0.5); Metal5
+keeps nearly all of its tracks because the horizontal routes out of the channels between the event-buffer
+SRAMs all leave through the channels' east mouths, where run 12 overflowed 53 tiles by one track each at
+0.15. The same mouths stopped the first attempt of run 42 at 0.4 on Metal3, after the flow's own timing repair
+(9 tiles one track over on Metal3 and Metal5); a full route of that database cleared them at 0.35 and not at
+0.38 (runs/r42_release.rst). Signals use Metal2 to
 Metal5 and the cells' own Metal1.
 
 Every stage estimates wires with ``flow/set_rc.tcl``, the platform's layer values scaled per corner to match
@@ -222,7 +225,8 @@ repair rounds, against -0.876 ns in run 34 and -0.539 ns for release 1.1 (runs/r
 The figures above for 29 clusters are run 33's. From run 35 on the placement gives 32 clusters, 608 spare
 gates, 64 diodes and 192 tie cells, and so does release 1.2 (run 37), whose base signs off at +0.073 ns after
 four repair rounds (runs/r37_release.rst). Release 1.3's new layout gives 30 clusters, 570 spare gates, 60
-diodes and 180 tie cells (run 40). In run 37 no cluster lay within 100 um of the three counters that release
+diodes and 180 tie cells (run 40), and release 1.4's 29 clusters, 551 spare gates, 58 diodes and 174 tie
+cells (run 42). In run 37 no cluster lay within 100 um of the three counters that release
 1.2's ECO changed; its nearest NAND4s were 130 um away, and it took 12 from seven clusters up to 360 um away.
 
 The spares' supply pins are connected by ``global_connect`` before they are set dont_touch, because

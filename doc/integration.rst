@@ -4,12 +4,12 @@ Integration notes
 
 ``tpp`` is delivered as a flat hard macro in IHP SG13G2 with its own power grid, six SRAMs and eight scan
 chains. This page gives what the chip needs to place, power, clock, time and test it. Ports and registers
-are in :doc:`interface`, the floorplan in :doc:`floorplan`. The signed-off release is 1.3 (commit 9a379d1,
-run 40), a new layout of the RTL with release 1.2's saturating counters and the mended APB front end; the
-views of ``make signoff`` are built from its final database. Figures that name run 25 are release 1.0's
-(commit 8ed8302), those that name run 31 release 1.1's (commit d0e85db) and those that name run 37 release
-1.2's (commit fe4ebd5); they were not measured again unless run 40 is named. The pins, outline and abstract
-are the same in all four releases.
+are in :doc:`interface`, the floorplan in :doc:`floorplan`. The signed-off release is 1.4 (commit c65f27c,
+run 42), a new layout of the RTL with release 1.2's saturating counters and an APB front end that takes both
+resets in any order; the views of ``make signoff`` are built from its final database. Figures that name run 25
+are release 1.0's (commit 8ed8302), those that name run 31 release 1.1's (commit d0e85db), those that name
+run 37 release 1.2's (commit fe4ebd5) and those that name run 40 release 1.3's (commit 9a379d1); they were not
+measured again unless run 42 is named. The pins, outline and abstract are the same in all five releases.
 
 Outline and pins
 ================
@@ -221,9 +221,10 @@ Resets
      - pclk (APB front end)
      - Asserts at once, asynchronously, and is released through a two-flop synchronizer on ``pclk``. The
        domain leaves reset at the second rising edge of ``pclk`` after ``presetn`` rises. PREADY stays low
-       until then and until any abandoned handshake has finished.
+       until then, until any abandoned handshake has finished and until the clk domain has answered the front
+       end's reset.
 
-Each reset acts on its own domain only. The outcome of accesses at reset edges is given in :doc:`interface`,
+Each reset acts on its own domain only, and the two may be released in any order and at any spacing. The outcome of accesses at reset edges is given in :doc:`interface`,
 Where requests meet. With ``test_mode`` at 1 the reset pins drive the resets directly, bypassing the
 synchronizers, so that the scan patterns control them.
 
@@ -283,9 +284,9 @@ Left to the chip
 Spare cells and metal-only ECOs
 ===============================
 
-The base layers carry 570 spare gates and 60 antenna diodes in 30 clusters, with 180 tie cells (run 40), so
+The base layers carry 551 spare gates and 58 antenna diodes in 29 clusters, with 174 tie cells (run 42), so
 that a fix after mask release needs new metal and via masks only. Their mix and placement are derived in
-:doc:`floorplan` (Spare cells), and :doc:`spare_map` lists every cluster; all are free in release 1.3. Every spare input sits on a tie cell and every spare output is open. The spares, their ties
+:doc:`floorplan` (Spare cells), and :doc:`spare_map` lists every cluster; all are free in release 1.4. Every spare input sits on a tie cell and every spare output is open. The spares, their ties
 and the tie nets are dont_touch in the database, so repair leaves them alone.
 
 Release 1.2 made its saturating counters this way (signed off in run 37: 33 spares used, 110 nets changed, 0
@@ -489,8 +490,15 @@ Release 1.3: run 40 (``make signoff`` from a clean checkout of commit 9a379d1, b
 checks). Inside the same ``make signoff``, the project's checks above passed on that database, and the
 reset-race simulation and its self-test on the RTL; the views were built from it. Run 39 led there
 (runs/r39_make_signoff.rst). Run 41 ran ``make apb-timing`` and its self-test on release 1.3's RTL, and ``make
-crossing-window`` on run 40's database (runs/r41_apb_timing.rst); these two steps were added to ``make signoff``
-after run 40.
+crossing-window`` on run 40's database (runs/r41_apb_timing.rst).
+
+Release 1.4: run 42 (``make signoff`` from a clean checkout of commit c65f27c, built from scratch, then
+``signoff run --record`` and ``signoff run --release`` on the same database) signed the block off with the
+``signoff`` command in the functional and shift modes at the slow, typical and fast corners (SIGNOFF PASS, 31
+checks). Inside the same ``make signoff``, the project's checks above passed on that database, ``make
+answer-reach`` reported on it, and the reset-race simulation, the APB timing sweep and their self-tests passed
+on the RTL; the views were built from it. Two attempts before it stopped at the early sign-off run and in the
+global-route stage (runs/r42_release.rst).
 
 Not run: the kit's extra DRC rules and density, the stricter antenna deck on the nets across the SRAM
 edges, dynamic IR drop and electromigration, and any timing of the models inside a chip. The models were

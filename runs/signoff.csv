@@ -1,19 +1,19 @@
 name,figure,value
 tpp,bench_candidate_latency_cycles,36
 tpp,bench_row_interval_cycles,12
-tpp,cell_area_um2,989866
+tpp,cell_area_um2,987308
 tpp,core_area_um2,2.01221e+06
 tpp,die_area_um2,2.08099e+06
-tpp,excepted_endpoints,15220
+tpp,excepted_endpoints,15216
 tpp,exceptions,11
-tpp,hold_slack_ns,0.048762
+tpp,hold_slack_ns,0.060327
 tpp,max_delays_ns,7.5
 tpp,period_ns,7.5
-tpp,power_mw,36.0914
-tpp,setup_slack_ns,0.064229
-tpp,synth_cells,45836
-tpp,timed_endpoints,54650
-tpp,wire_length_um,4.21307e+06
+tpp,power_mw,35.7548
+tpp,setup_slack_ns,0.066496
+tpp,synth_cells,45869
+tpp,timed_endpoints,54658
+tpp,wire_length_um,4.20078e+06
 tpp_eco,bench_candidate_latency_cycles,36
 tpp_eco,bench_row_interval_cycles,12
 tpp_eco,cell_area_um2,986311

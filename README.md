@@ -16,11 +16,11 @@ with their two position tables the centre and south-east, and the fit register f
 north-east, below the candidate and readout pins on the north edge. The ADC rows enter on the south edge.
 Black marks buffers that the flow added at the top level.
 
-**Status: release 1.3 is signed off.** Run 40 (runs/r40_release.rst) ran `make signoff` once on a clean
-checkout of commit 9a379d1, built from scratch, in 121 minutes. 20 of its 21 steps passed; the one that failed
-was the sign-off step, on the record alone, whose figures moved with the new RTL and layout. `signoff run
---record` renewed runs/signoff.csv, and `signoff run --release` on the same database gave SIGNOFF PASS for `tpp` in both modes and
-at every corner, with nothing open (signoff/pending is empty).
+**Status: release 1.4 is signed off.** Run 42 (runs/r42_release.rst) ran `make signoff` once on a clean
+checkout of commit c65f27c, built from scratch, in 107 minutes. 23 of its 24 steps passed; the one that failed
+was the sign-off step, on the record alone (one more excepted endpoint, the new crossing's). `signoff run
+--record` renewed runs/signoff.csv, and `signoff run --release` on the same database gave SIGNOFF PASS for `tpp`
+in both modes and at every corner, with nothing open (signoff/pending is empty).
 
 | Release | Commit | Run |
 |---|---|---|
@@ -28,24 +28,28 @@ at every corner, with nothing open (signoff/pending is empty).
 | 1.1 | d0e85db | r31 |
 | 1.2 | fe4ebd5 | r37 (base and metal-only ECO) |
 | 1.3 | 9a379d1 | r40 |
+| 1.4 | c65f27c | r42 |
 
-Release 1.3 is a new layout with the mended APB front end and scan_en timed in the shift mode. The front end
-sees rst_n through three pclk stages, the first cleared by rst_n, so that every register that reads its view
-sees one value at an edge; the request is high only in WAIT; after its reset the clk side serves nothing until
-the front end has shown (`down_seen`) that it saw that reset; and the answer to the front end is not cleared by
-rst_n (doc/specification.rst, Clocks, resets and modes; doc/design_review.rst, DR-44 to DR-47). `make
-reset-race` drops rst_n at ten pclk edges through an access and lets each register that pclk clocks see it on
-either side of the edge, in 3,520 cases, all passing; its self-test fails on release 1.2's front end. The shift
-mode leaves scan_en free, so that its paths from the pin to every scan enable and clock-gate test enable are
-timed at 40 ns against its 10 ns budget (DR-48). Release 1.2's saturating counters are in the RTL; its
-metal-only ECO scripts (flow/eco_metal*.tcl, eco/, signoff/tpp_eco.toml) stay in the tree, outside the build and
-CI, and run at commit c8a3a0d. The bench that sign-off runs is a copy of the locked bench with the saturation
-and reset-pulse tests added by patches in tests/ (DR-49). Runs 39 and 40 are recorded in runs/. Run 41
-(runs/r41_apb_timing.rst) measured, on release 1.3's RTL and layout, the clk period bound and the APB outcomes
-around the clk domain's reset that the documents give.
+Release 1.4 is a new layout whose APB front end does not depend on the order, the spacing or the clock ratio of
+the two resets' releases. The front end sees rst_n through three pclk stages, the first cleared by rst_n, so
+that every register that reads its view sees one value at an edge; the request is high only in WAIT; after its
+reset the clk side serves nothing until it has taken the front end's `down_seen`, and the front end holds
+`down_seen`, and raises no request, until the clk side's answer `down_taken` has come back through a
+synchronizer; the answer to an access is not cleared by rst_n (doc/specification.rst, Clocks, resets and modes;
+doc/design_review.rst, DR-44 to DR-47 and DR-51). `make apb-timing` releases rst_n and presetn from 52 ns apart
+in either order at eight clk periods from 7.5 to 75 ns and finds no hang in 66,816 cases; its self-test finds
+364 hangs at 12 ns on release 1.3's front end. `make reset-race` drops rst_n at ten pclk edges through an
+access and lets each register that pclk clocks see it on either side of the edge, in 3,840 cases, all passing;
+its self-test fails on release 1.2's front end. The shift mode leaves scan_en free, so that its paths from the
+pin to every scan enable and clock-gate test enable are timed at 40 ns against its 10 ns budget (DR-48).
+Release 1.2's saturating counters are in the RTL; its metal-only ECO scripts (flow/eco_metal*.tcl, eco/,
+signoff/tpp_eco.toml) stay in the tree, outside the build and CI, and run at commit c8a3a0d. The bench that
+sign-off runs is a copy of the locked bench with the saturation and reset-pulse tests added by patches in tests/
+(DR-49). Metal3's global-route adjustment is 0.35, since 0.4 left the channels' east mouths one track short
+after the flow's own repair (doc/floorplan.rst).
 
-The base layers carry 570 spare gates and 60 antenna diodes in 30 clusters, with 180 tie cells, all free
-(run 40; flow/spares.tcl, doc/floorplan.rst, doc/spare_map.rst). Release 1.2 made its counters saturate by a
+The base layers carry 551 spare gates and 58 antenna diodes in 29 clusters, with 174 tie cells, all free
+(run 42; flow/spares.tcl, doc/floorplan.rst, doc/spare_map.rst). Release 1.2 made its counters saturate by a
 metal-only ECO on 33 of them (run 37, runs/r37_release.rst).
 
 Release 1.1 keeps release 1.0's function, pins and outline, and takes 52% less power. It adds clock gates on
@@ -68,37 +72,38 @@ checkout, and runs 36 and 37 gave the same routed flow database (stage checksum 
 
 ## Targets
 
-Figures come from run 40, the release run of 1.3 (runs/r40_release.rst: `make signoff` from scratch at
-9a379d1, then `--record` and `--release` on the same database), unless another run is named. Release 1.2's
-figures (run 37) are in runs/r37_release.rst and release 1.1's (run 31) in runs/r31_release.rst.
+Figures come from run 42, the release run of 1.4 (runs/r42_release.rst: `make signoff` from scratch at
+c65f27c, then `--record` and `--release` on the same database), unless another run is named. Release 1.3's
+figures (run 40) are in runs/r40_release.rst, release 1.2's (run 37) in runs/r37_release.rst and release 1.1's
+(run 31) in runs/r31_release.rst.
 
-| Target | Limit | r40 |
+| Target | Limit | r42 |
 |---|---|---|
-| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.064 ns (adc_valid to the ADC row's clock-gate enable u_adc_in/g_row[24]); typical +1.285 ns, fast +1.948 ns |
-| hold, every corner | 0 | slow +0.206 ns, typical +0.141 ns, fast +0.049 ns (u_adc_in/row_data[198] to a scan input in hit lane 1's divider) |
-| recovery, removal | 0 | recovery +2.445 ns, removal +0.314 ns at worst |
-| APB clock, scan shift | 25 ns, 40 ns | met; shift mode, scan_en timed from its pin: setup +3.057 ns at the slow corner (worst path from rst_n; every path from scan_en has at least that), recovery +3.483 ns, hold +0.049 ns at the fast corner |
-| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.434 ns at worst, output hold +0.198 ns) |
-| port skew | 0.5 ns (1.2 ns in the shift mode) | 0.330 ns at the slow corner (u_hit_lane1/u_divider/stage1_triple[7]); 0.202 ns typical, 0.151 ns fast; shift mode 1.034 ns, every scan flop being a port register there through scan_en |
-| clock-pin slew, typical | 150 ps | 115.9 ps (u_config/cfg_lambda_short[1]) |
+| core clock, slow corner, 5% OCV, 225 ps uncertainty | 7.5 ns | setup +0.066 ns (filter lane 0's lin_select[5] to ped_sample[8]); typical +1.400 ns, fast +1.969 ns |
+| hold, every corner | 0 | slow +0.267 ns, typical +0.134 ns, fast +0.060 ns (u_cluster/hit0_mid[4] to a queue register of hit lane 1) |
+| recovery, removal | 0 | recovery +2.351 ns, removal +0.237 ns at worst |
+| APB clock, scan shift | 25 ns, 40 ns | met; shift mode, scan_en timed from its pin: setup +2.245 ns at the slow corner (worst path from rst_n; every path from scan_en has at least that), recovery +2.995 ns, hold +0.060 ns at the fast corner |
+| input and output budgets | 3.4 / 4.1 / 2.6 / 3.75 / 10 ns | met (output setup +1.137 ns at worst, output hold +0.205 ns) |
+| port skew | 0.5 ns (1.2 ns in the shift mode) | 0.326 ns at the slow corner (u_hit_lane1/g_queue[2].behind[7]); 0.207 ns typical, 0.137 ns fast; shift mode 0.994 ns, every scan flop being a port register there through scan_en |
+| clock-pin slew, typical | 150 ps | 116.1 ps (u_event_buffer/fifo[241]) |
 | slew, capacitance, fanout | Liberty's, 8 | none over at any corner |
 | antenna | kit's rules | none over |
-| DRC, LVS | clean | DRC main rules clean (extra rules not run); LVS clean, 204,193 instances, 57,872 nets |
-| static IR drop | 3% per rail | VDD 2.98 mV (0.248%), VSS 6.91 mV (0.576%), fed from an assumed chip grid at 200 um |
+| DRC, LVS | clean | DRC main rules clean (extra rules not run); LVS clean, 204,901 instances, 57,786 nets |
+| static IR drop | 3% per rail | VDD 6.23 mV (0.519%), VSS 3.63 mV (0.303%), fed from an assumed chip grid at 200 um |
 | outline | about 2:1, die at most 2,081,000 um2 | die 2,029.28 x 1,025.48 um (2,080,986 um2), core 2,009.28 x 1,005.48 um, unchanged from 1.0 |
 | pins and abstract | release 1.0's | views/tpp.lef and views/tpp_pins.csv equal the built views |
-| starting utilization | 56% | 56.18% of the frozen core at RTL freeze (r18); 70.51% after routing and repair, spares included |
+| starting utilization | 56% | 56.18% of the frozen core at RTL freeze (r18); 70.38% after routing and repair, spares included |
 | row interval | at most 12 cycles | 12 |
-| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench |
-| cells | about 33,000 (estimate) | 45,836 cells after synthesis with FILTER_LANES = 2 (42,861 logic cells; 52,839 with 3 lanes in r01); 57,512 cells placed in the final database, spares and ties included |
-| clk insertion delay | none set | mean arrival 2.432 ns at the slow corner, 0.994 ns at the fast (port registers) |
-| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 36.091 mW (release 1.2: 35.932 mW, r37; release 1.0: 74.58 mW, r25) |
-| global-route overflow | none | 0 in the flow; the fourth round's incremental route ended with congestion (GRT-0115, a warning); detailed routing 0 violations |
+| candidate latency | at most 38 cycles | 36 in the workload, 37 worst over the bench (r40; the bench and the datapath are unchanged) |
+| cells | about 33,000 (estimate) | 45,869 cells after synthesis with FILTER_LANES = 2 (52,839 with 3 lanes in r01); 57,448 cells placed in the final database, spares and ties included |
+| clk insertion delay | none set | mean arrival 2.438 ns at the slow corner, 0.997 ns at the fast (port registers) |
+| power, workload at 133 MHz, typical corner | 56.0 mW from release 1.1 | 35.755 mW (release 1.3: 36.091 mW, r40; release 1.0: 74.58 mW, r25) |
+| global-route overflow | none | 0 in the flow's routes (Metal3 adjusted to 0.35) and no congestion warning in the four rounds; detailed routing 0 violations |
 | saturation of OVERRUNS, PRETRIG_IGNORED, DECISION_IGNORED | at 0xFFFF, DECISION_IGNORED's step of two included | bench run `saturation` passes on RTL and on both gate netlists |
-| APB front end through an rst_n at any pclk edge | the cut access completes, later ones are served | `make reset-race`: 3,520 cases pass (RTL); bench run `reset_pulse` passes on RTL and both gate netlists |
-| APB after a short rst_n pulse, clk up to 0.48 times pclk | no access hangs | `make apb-timing` (r41): 48,096 cases pass, no hang up to 12.6 ns (RTL); `make crossing-window` on r40's layout: at most 12.285 ns (fast corner) |
+| APB front end through an rst_n at any pclk edge | the cut access completes, later ones are served | `make reset-race`: 3,840 cases pass (RTL); bench run `reset_pulse` passes on RTL and both gate netlists |
+| APB after short rst_n pulses and after both resets released in either order, clk up to three times pclk | no access hangs | `make apb-timing` (r42): 101,600 cases pass on the RTL, no hang up to 80 ns; its self-test: release 1.3's front end hangs in 364 of 8,352 cases at 12 ns |
 
-Coverage over all runs of the bench: 99.46% of lines and 98.17% of branches (run 40). Mutants: 26 of 30, 18 of 20 in control logic (run 40). The survivors are listed under Known
+Coverage over all runs of the bench: 99.47% of lines and 98.18% of branches (run 42). Mutants: 26 of 30, 18 of 20 in control logic (run 42). The survivors are listed under Known
 weaknesses. The cell count is 39% over the 33,000 estimate with two filter lanes, the smaller of the two
 settings; nothing was padded or cut (runs/r01_synthesis.rst).
 
@@ -112,8 +117,10 @@ settings; nothing was padded or cut (runs/r01_synthesis.rst).
 - Chip-level timing with the hand-off models: the models are checked against flat timing of the block at
   eight ports (`make views-check`), not in a chip.
 - The flow's `make lvs`, which fails as installed; sign-off's LVS stands.
-- The reset-race simulation on a gate netlist: it runs on RTL only; the bench's `reset_pulse` run is the
-  test of the mend that runs on the netlists.
+- The reset-race simulation and the APB timing sweep on a gate netlist: they run on RTL only, in zero delay;
+  the bench's `reset_pulse` run is the test of the front end that runs on the netlists, and `make answer-reach`
+  measures on the layout, without derate, the one path that the handshake of `down_seen` rests on.
+- presetn pulsed alone in the APB timing sweep (see Known weaknesses, the clk period bound).
 - Release 1.2's metal-only ECO procedure (flow/eco_metal*.tcl, signoff/tpp_eco.toml): not run from release
   1.3; it runs at commit c8a3a0d.
 
@@ -122,7 +129,8 @@ settings; nothing was padded or cut (runs/r01_synthesis.rst).
 - The reset-race simulation runs on RTL in zero delay, two-state, and cuts only reads and writes of CTRL. It
   splits the registers that pclk clocks at an rst_n fall; presetn falling at a clk edge is not simulated, and
   rests on the structure that sign-off's crossings check verifies: the request and `down_seen` reach the clk
-  domain only through synchronizers, and the held address, data and direction have no reset.
+  domain, and `down_taken` the pclk domain, only through synchronizers, and the held address, data and
+  direction have no reset.
 - A position-table write that the clk side performs in the cycles just before rst_n falls stays written even
   when the access ends with PSLVERR (DR-47; doc/interface.rst, Where requests meet). Not tested.
 - The reset-race bench ends each transfer half a pclk cycle early: it lowers PSEL and PENABLE before the edge
@@ -133,21 +141,32 @@ settings; nothing was padded or cut (runs/r01_synthesis.rst).
   later (an access then takes seven pclk cycles instead of six); no test bounds the access time so closely,
   since the interface gives about six to nine. The other survivors (3, 5, 22, 100 and 103) are those of
   release 1.2.
-- After its reset the clk side arms only once it has sampled `down_seen` high and, at the next clk edge, the
-  request low. After a short rst_n pulse `down_seen` is high for one pclk period. The clk period must therefore be
-  at most 0.48 times the pclk period (doc/specification.rst, Clocks, resets and modes). In run 41
-  (runs/r41_apb_timing.rst) `make apb-timing` found no hang in the RTL up to 12.6 ns and a first hang at 12.7 ns.
-  `make crossing-window` on run 40's layout allows 12.285 ns at the fast corner, a margin of 0.285 ns that holds
-  for this layout only: constraints/crossings.sdc bounds each crossing to 7.5 ns and does not hold the two
-  crossings' skew. The sweep runs on the RTL in zero delay.
+- The clk period bound, three times the pclk period (doc/specification.rst, Clocks, resets and modes), is the
+  range that `make apb-timing` sweeps with margin (run 42: no hang up to 80 ns, the sweep's end), not a limit
+  that a failure found. The sweeps run on the RTL in zero delay, and none pulses presetn alone: after a presetn
+  pulse the clk side must sample the request low at least once, in a gap of at least four pclk cycles, or it
+  answers the abandoned request as if it were the next one. By that reasoning the bound holds up to about
+  100 ns; it was not simulated.
+- The handshake of `down_seen` rests on two timing facts: the clk domain's reset clears `down_taken` and reaches
+  the pclk synchronizer within a pclk period of the view's first stage, so a stale answer is never taken; and
+  the view stays down for two pclk edges after the fall. constraints/crossings.sdc bounds the first to 15 ns
+  (7.5 ns from the pin, 7.5 ns across), and `make answer-reach` measures it on the layout without derate
+  (run 42: at least 21.418 ns to spare, slow corner). The second is the RTL's, and the simulations rest on it. An rst_n pulse that resets the clk domain
+  but that the view's second stage misses would leave the clk side waiting for `down_seen`: it would have to
+  fall within a flop's setup time before a pclk edge and rise before that edge. The documents give no minimum
+  rst_n pulse width that forbids it, and no simulation tries it.
 - The request's crossing is listed under the name of the flop that synthesis merges it into
   (`u_apb.state[2]`, the state's one-hot WAIT bit), in signoff/tpp_common.toml and constraints/crossings.sdc.
   A synthesis that encodes the state otherwise renames it; sign-off's crossings check then fails, as it did
   in run 39.
-- The fourth round's incremental global route allows congestion (run 39 stopped there on GRT-0116); the
-  detailed router and sign-off's routing and DRC checks judge the result.
+- The repair rounds' incremental global route allows congestion (run 39 stopped there on GRT-0116); the
+  detailed router and sign-off's routing and DRC checks judge the result. Run 42's rounds gave no congestion
+  warning. The channels' east mouths beside the event-buffer SRAMs are the block's routing limit: the flow's
+  incremental route after its own repair stopped there on 9 tiles one track over with Metal3's adjustment at
+  0.4 (first attempt of run 42), and 0.35 gives the router about one more Metal3 track per tile everywhere, which
+  only sign-off's routing and DRC checks judge.
 - With scan_en timed in the shift mode every scan flop is a port register there: port skew in that mode is
-  1.034 ns (run 40) against its 1.2 ns limit.
+  0.994 ns (run 42) against its 1.2 ns limit.
 - No spare cluster lies within 100 um of the three counters in u_config, and the greedy cover counts
   registers within 200 um, not how many spares a change near them needs, nor how full a bin is. Release 1.2's
   ECO took 12 NAND4 from seven clusters 130 to 360 um away (runs/r37_release.rst); its scripts choose spares by
@@ -156,7 +175,7 @@ settings; nothing was padded or cut (runs/r01_synthesis.rst).
   flow picked after the tree, while sign-off picks them on its own extraction; only the fourth round picks
   them again (doc/floorplan.rst, Post-route repair).
 - The greedy cover puts a few clusters 50 um apart, and registers inside the event-buffer column are up to
-  565 um from a cluster.
+  549 um from a cluster (run 42).
 - The saturation test (tests/saturating_counters_tb.patch) does not wrap EVENTS, drives each counter by one
   cause only (pretriggers refused under BIST, decisions with an empty queue, rows inside the 12 cycles), and
   measures the APB read's sampling cycle at one clk-to-pclk phase rather than taking it from the
@@ -164,8 +183,9 @@ settings; nothing was padded or cut (runs/r01_synthesis.rst).
 - In runs 33 and 34 the same inputs at 12 threads gave different global-route checksums and equal routed
   databases.
 
-- The margins are thin: setup +0.064 ns at the slow corner in release 1.3, at the ADC row's clock-gate enable
-  from adc_valid, and hold +0.049 ns at the fast corner; in release 1.2 setup was +0.073 ns at `lin_sample[4]`
+- The margins are thin: setup +0.066 ns at the slow corner in release 1.4, from `lin_select[5]` to
+  `ped_sample[8]` of filter lane 0, and hold +0.060 ns at the fast corner; in release 1.3 setup was +0.064 ns at
+  the ADC row's clock-gate enable from adc_valid; in release 1.2 setup was +0.073 ns at `lin_sample[4]`
   of filter lane 0, and in release 1.1 it was
   +0.027 ns at a `ped_sample` register of the same lane, after twenty stages of logic from `lin_select`. The
   third round delayed all eleven `ped_sample` registers of that lane in run 37 (3 or 4 buf_2 each). Without latency
@@ -228,12 +248,11 @@ rounds on the routed database (`make eco` from the sign-off run's own extraction
 `make eco3` and `make eco4`, doc/floorplan.rst), then the hand-off views from a parasitics-only sign-off run, then
 `signoff run signoff/tpp.toml` on the last round's database, which holds the built abstract and pin order to
 views/, then the power breakdown and the project's own checks, the reset-race simulation among them. Each step
-prints one line (scripts/signoff.sh). The crossing window and the APB timing sweep were added to these steps
-after run 40 and have not yet run inside `make signoff` (run 41 ran them alone). The flow and the repair rounds run
+prints one line (scripts/signoff.sh). The flow and the repair rounds run
 at 12 threads and the sign-off run at 8 jobs; the thread counts are pinned because the router's result
-follows them. In run 40, on a 15-core machine that it shared for its first hour with a trial of the fourth
-round at 4 threads, the flow took 45 minutes (detailed routing 27), the four rounds 18, 12, 12 and 11, the views
-4, the sign-off run 12 and the project's own checks 8, 121 minutes in all. Each `--record` and `--release` run
+follows them. In run 42, on a 15-core machine that it shared for its first 12 minutes with a CI rehearsal at low
+priority, the flow took 35 minutes (detailed routing 20), the four rounds 15, 10, 9 and 12, the views 4, the
+sign-off run 10 and the project's own checks 12, 107 minutes in all. Each `--record` and `--release` run
 takes about 12 minutes more. The sign-off
 configuration leaves out the kit's extra DRC rules (`extra_rules = false`): run on one core, their first
 part had not ended after 78 minutes in run 11.
@@ -248,14 +267,16 @@ The project's own checks are:
 | `clock-report-final` | the same on the final database at every corner, from the sign-off extraction |
 | `scan-sim` | scan shift through all eight chains of the final netlist at 40 ns (Icarus) |
 | `four-state` | four-state RTL simulation (Icarus) in which no output is unknown after reset |
-| `apb-timing` | APB reads around the clk domain's reset on the RTL (Icarus, tests/apb_timing): no hang after short rst_n pulses up to a clk period of 12 ns, the outcomes around the release of rst_n, the wait states while the clk domain is in reset, and pclk stopping between transfers; the self-test sets the bound to 14 ns, where reads hang |
-| `crossing-window` | the window in which clk must sample `down_seen` twice, from the final database at every corner, one corner a run; it only reports |
+| `apb-timing` | APB reads around the two resets on the RTL (Icarus, tests/apb_timing): no hang after short rst_n pulses at clk periods up to 75 ns (swept to 80 ns), none after rst_n and presetn released from 52 ns apart in either order at eight clk periods from 7.5 to 75 ns, the outcomes around the release of rst_n, the wait states while the clk domain is in reset, and pclk stopping between transfers; the self-test runs the sweep of both resets on release 1.3's front end (tests/apb_timing/release_1_3_front_end.patch), where reads hang |
+| `answer-reach` | how soon the clk domain's reset clears the answer to `down_seen` at the front end's synchronizer, against the front end's view of rst_n, from the final database at every corner, one corner a run; it only reports |
 | `reset-race` | rst_n falling at each pclk edge of an APB access in two instances of tpp, each pclk register seeing it on either side of the edge (Icarus, tests/reset_race); the self-test runs it on three patches that put back a cause of failure |
 | `views` | hand-off views (doc/integration.rst): GDS, LEF abstract, Liberty and SPEF per corner, netlists, SDC, pin order, then `views-check` |
 | `power-breakdown` | the sign-off run's power by unit and cell kind (clock tree, gates, free and gated flops, buffers by kind, SRAMs, logic), which must add up to its `power_mw` |
 
 Each has a `-selftest` target (or, for the floorplan check, `check-floorplan-selftest`) that must see it
-fail on a broken input, except the two clock reports and the crossing window, which only report. Other targets: `make bench`,
+fail on a broken input, except the two clock reports and `answer-reach`, which only report. scripts/crossing_window.tcl measured
+release 1.3's window for `down_seen` (run 41); the mended front end has no such window, so the script is neither
+in the build nor in `make signoff`, and it runs at commit 09aad3e (`make crossing-window`). Other targets: `make bench`,
 `make bench-lanes3`, `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`,
 `make eco`, `make eco2`, `make eco3`, `make eco4`, `make bench-sources`, `make bench-gatesim` (the patched bench on
 a built database's final netlist), `make spare-map` (doc/spare_map.rst), `make
@@ -269,13 +290,13 @@ power of an unrouted stage, `ESTIMATE_STAGE=4_cts` by default, from sign-off's a
 | Folder | Contents |
 |---|---|
 | rtl/ | Verilog, one module per file; top `tpp` |
-| eco/ | release 1.2's change of function as a patch on a copy of rtl/, which release 1.3 has in rtl/; it runs at commit c8a3a0d |
+| eco/ | release 1.2's change of function as a patch on a copy of rtl/, which releases 1.3 and 1.4 have in rtl/; it runs at commit c8a3a0d |
 | tb/, tests/cases/ | the locked self-checking testbench and its vectors, generated by tests/cases/gen_cases.py from the model |
-| tests/ | the patches that add the saturation and reset-pulse tests to a copy of the bench, the reset-race simulation with its self-test patches, and the APB timing bench |
+| tests/ | the patches that add the saturation and reset-pulse tests to a copy of the bench, the reset-race simulation with its self-test patches, and the APB timing bench with its self-test patch |
 | model/ | bit-exact reference model and its tests |
 | constraints/ | SDC by mode (`func`, `shift`), the flow's SDC and the views' SDC |
 | flow/ | ORFS configuration, the floorplan, pin, grid, scan and clock hooks, and the post-route repair |
-| scripts/ | project checks and report scripts |
+| scripts/ | project checks and report scripts (crossing_window.tcl measured release 1.3's window and runs at commit 09aad3e) |
 | signoff/ | sign-off configurations (tpp.toml, with shared checks in tpp_common.toml; tpp_eco.toml is release 1.2's ECO and runs at commit c8a3a0d), locked limits and the list of open items |
 | doc/ | specification, interface, floorplan, integration notes, design review |
 | runs/ | table of runs and a record of each run that decided something |
