@@ -438,14 +438,23 @@ reset-race-selftest:
 	done
 
 # APB timing around the two resets (tests/apb_timing): the clk period bound of the specification, the resets
-# released close together in either order, the access outcomes around the release of rst_n, the wait states while
-# the clk domain is in reset, and pclk stopping
+# released close together in either order, presetn pulsed alone through an access, the access outcomes around the
+# release of rst_n, the wait states while the clk domain is in reset, and pclk stopping
 apb-timing:
 	python3 scripts/apb_timing.py --out build/apb-timing --jobs $(NUM_CORES)
 
 # release 1.3's front end, whose down_seen the clk side can miss when the two resets are released close together,
-# must fail the both sweep at a clk period of 12 ns
+# must fail the both sweep at a clk period of 12 ns; and the presetn sweep, asked to pass at a clk period of 60 ns
+# (above the bound), must find an access that returns the answer of the one that presetn cut
 apb-timing-selftest:
+	if python3 scripts/apb_timing.py --out build/apb-timing-selftest-presetn --jobs $(NUM_CORES) --parts presetn \
+		--presetn-periods 60000 --bound 60000 > build/apb-timing-selftest-presetn.log 2>&1; then \
+		echo "apb_timing's presetn sweep passed at a clk period of 60 ns"; exit 1; fi
+	grep -qx "APB TIMING FAIL" build/apb-timing-selftest-presetn.log || { \
+		echo "apb_timing's presetn sweep did not run at 60 ns"; exit 1; }
+	grep -q "^  FAIL presetn .*: cut first=000034f8 " build/apb-timing-selftest-presetn.log || { \
+		echo "apb_timing's presetn sweep failed at 60 ns without a read of the cut access's answer"; exit 1; }
+	echo "apb_timing rejects a clk period of 60 ns: $$(grep '^apb timing:' build/apb-timing-selftest-presetn.log)"
 	if python3 scripts/apb_timing.py --out build/apb-timing-selftest --jobs $(NUM_CORES) --parts both \
 		--both-periods 12000 --patch tests/apb_timing/release_1_3_front_end.patch \
 		> build/apb-timing-selftest.log 2>&1; then \

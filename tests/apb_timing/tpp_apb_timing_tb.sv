@@ -4,8 +4,8 @@
 // transfer, lowering them 0.1 ns after it unless the next transfer's setup phase begins there. A transfer's setup
 // phase begins at rising pclk edge s when its setup values are first sampled at edge s + 1.
 //
-// plusargs: +mode=ratio|release|held|stop|both, +clk_ps=P (clk period, ps), +phase=PS (clk's offset, ps),
-//   +offset=PS (both: rst_n's rise after a pclk edge, ps)
+// plusargs: +mode=ratio|release|held|stop|both|presetn, +clk_ps=P (clk period, ps), +phase=PS (clk's offset, ps),
+//   +offset=PS (both: rst_n's rise after a pclk edge, ps), +kind=0..4, +width=PS, +step=PS (presetn)
 //   ratio:   rst_n pulses low for a width and at an offset from a pclk edge, then three reads of CTRL follow one
 //            another, the first set up at the K-th pclk edge after rst_n rises; prints one RATIO line a case
 //   release: rst_n is low for 200 ns and rises at an offset from a pclk edge; a read of CTRL is set up at edge J
@@ -19,6 +19,11 @@
 //            pclk edge, and presetn D ns after it (D from -52 to +52 ns, 0.4 ns steps: either order). Three reads
 //            of CTRL follow a write of it, the first read set up at edge K = 0, 1 or 2 in turn (0: the first pclk edge
 //            after presetn rises); prints one BOTH line a case
+//   presetn: presetn alone pulses low for +width through an access of one kind (0 read of the table entry POS[167],
+//            1 read of CTRL, 2 read of STATUS, 3 write of CTRL, 4 write of POS[167]), falling from 13 ns after the
+//            access's setup edge to a pclk period after its undisturbed end in steps of +step; the master drops
+//            PSEL and PENABLE at the fall. A read of FIT follows, then reads of CTRL, CLUSTER, FIT and POS[167];
+//            prints two PLAIN lines with the access's undisturbed length in pclk cycles, and one PRESETN line a case
 `timescale 1ns/1ps
 
 module tpp_apb_timing_tb;
@@ -104,8 +109,15 @@ module tpp_apb_timing_tb;
   task automatic transfer(input int setup_edge, input logic write, input logic [31:0] wdata,
                           output logic [31:0] rdata, output logic error, output logic hung, output int waits,
                           output int done_edge);
+    access(setup_edge, CTRL, write, wdata, rdata, error, hung, waits, done_edge);
+  endtask
+
+  // the same at any address
+  task automatic access(input int setup_edge, input logic [11:0] addr, input logic write, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output logic error, output logic hung, output int waits,
+                        output int done_edge);
     after_edge(setup_edge);
-    paddr = CTRL;
+    paddr = addr;
     pwrite = write;
     pwdata = write ? wdata : 32'd0;
     psel = 1'b1;
@@ -352,6 +364,162 @@ module tpp_apb_timing_tb;
     end
   endtask
 
+  // presetn: presetn pulses alone through an access of one kind; the access is abandoned if the pulse cuts it,
+  // and a read of FIT follows, then reads of every register that either access could reach
+  localparam logic [11:0] CLUSTER = 12'h008;
+  localparam logic [11:0] FIT = 12'h00c;
+  localparam logic [11:0] STATUS = 12'h020;
+  localparam logic [11:0] POS = 12'h69c;
+  localparam logic [31:0] CLUSTER_VALUE = 32'h0003_0155;
+  localparam logic [31:0] FIT_VALUE = 32'h0000_0116;
+  localparam logic [31:0] POS_VALUE = 32'h0000_34f8;
+  localparam logic [31:0] CTRL_NEW = 32'd42;
+  localparam logic [31:0] POS_NEW = 32'h0000_5a3c;
+  string kind_names[5] = '{"read_pos", "read_ctrl", "read_status", "write_ctrl", "write_pos"};
+  logic [11:0] kind_addr[5] = '{POS, CTRL, STATUS, CTRL, POS};
+  logic kind_write[5] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b1};
+  logic [31:0] kind_wdata[5] = '{32'd0, 32'd0, 32'd0, CTRL_NEW, POS_NEW};
+
+  // AMBA APB: PRESETn resets the master as well, which drops PSEL and PENABLE at once. The other pins are free
+  // while PSEL is low: with cut_addr set the master moves PADDR to the next access's at once and keeps PWRITE and
+  // PWDATA until that access's setup phase.
+  logic cut_armed = 1'b0;
+  logic cut_seen = 1'b0;
+  logic cut_addr = 1'b0;
+  always @(negedge presetn)
+    if (cut_armed) begin
+      psel = 1'b0;
+      penable = 1'b0;
+      cut_seen = 1'b1;
+      if (cut_addr)
+        paddr = FIT;
+    end
+
+  // An access set up at edge setup_edge that presetn may cut; cut is 1 when presetn fell before its completing edge.
+  task automatic cut_access(input int setup_edge, input int kind, output logic cut, output int done_edge);
+    int waits;
+    cut = 1'b1;
+    done_edge = 0;
+    after_edge(setup_edge);
+    if (cut_seen)
+      return;
+    paddr = kind_addr[kind];
+    pwrite = kind_write[kind];
+    pwdata = kind_wdata[kind];
+    psel = 1'b1;
+    penable = 1'b0;
+    @(negedge pclk);
+    if (cut_seen)
+      return;
+    penable = 1'b1;
+    waits = 0;
+    forever begin
+      #(PCLK_NS / 2.0 - 1.0);
+      if (cut_seen)
+        return;
+      if (pready)
+        break;
+      waits++;
+      if (waits >= HANG_LIMIT)
+        break;
+      @(negedge pclk);
+      if (cut_seen)
+        return;
+    end
+    @(posedge pclk);
+    #0.1;
+    if (cut_seen)
+      return;
+    cut = 1'b0;
+    done_edge = edges;
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  function automatic string value(input logic hung, input logic error, input logic [31:0] rdata);
+    if (hung)
+      return "hang";
+    if (error)
+      return "pslverr";
+    return $sformatf("%08h", rdata);
+  endfunction
+
+  task automatic presetn_cases(input int kind, input int width_ps, input int step_ps);
+    logic [31:0] rdata;
+    logic error, hung, cut;
+    int waits, done, setup, start_edge, rise_edge, k, count;
+    real offset, span;
+    string result;
+    // the access's own length, undisturbed, alone and right after another
+    full_reset();
+    access(edges + 1, POS, 1'b1, POS_VALUE, rdata, error, hung, waits, done);
+    start_edge = edges + 2;
+    access(start_edge, kind_addr[kind], kind_write[kind], kind_wdata[kind], rdata, error, hung, waits, done);
+    $display("PLAIN clk_ps=%0d phase=%0d kind=%0s alone=%0d", clk_ps, phase_ps, kind_names[kind], done - start_edge);
+    start_edge = done;
+    access(start_edge, kind_addr[kind], kind_write[kind], kind_wdata[kind], rdata, error, hung, waits, done);
+    $display("PLAIN clk_ps=%0d phase=%0d kind=%0s after_another=%0d", clk_ps, phase_ps, kind_names[kind],
+             done - start_edge);
+    // presetn falls from 13 ns after the setup edge, when PSEL is already high, to a pclk period after the access's
+    // undisturbed end, in steps of step_ps; the FIT read is set up at the K-th pclk edge after presetn rises, with
+    // the pins held until then or PADDR moved at presetn's fall, in turn
+    span = (done - start_edge + 1) * PCLK_NS;
+    count = 0;
+    for (offset = 13.037; offset < span; offset += step_ps / 1000.0) begin
+      k = count % 4 + 1;
+      cut_addr = (count / 4) % 2;
+      count++;
+      full_reset();
+      access(edges + 1, CTRL, 1'b1, CTRL_BEFORE, rdata, error, hung, waits, done);
+      access(done, CLUSTER, 1'b1, CLUSTER_VALUE, rdata, error, hung, waits, done);
+      access(done, FIT, 1'b1, FIT_VALUE, rdata, error, hung, waits, done);
+      access(done, POS, 1'b1, POS_VALUE, rdata, error, hung, waits, done);
+      start_edge = done + 2;
+      cut_seen = 1'b0;
+      cut_armed = 1'b1;
+      fork
+        begin
+          while (edges < start_edge) begin
+            @(posedge pclk);
+            #0.01;
+          end
+          #(offset - 0.01);
+          presetn = 1'b0;
+          #(width_ps / 1000.0);
+          presetn = 1'b1;
+          // the edges counted so far are those at or before presetn's rise
+          rise_edge = edges;
+        end
+        cut_access(start_edge, kind, cut, done);
+      join
+      cut_armed = 1'b0;
+      setup = rise_edge + k;
+      if (!cut && done > setup)
+        setup = done;
+      access(setup, FIT, 1'b0, 'x, rdata, error, hung, waits, done);
+      result = $sformatf("%0s first=%0s cycles=%0d |", cut ? "cut" : "done", value(hung, error, rdata),
+                         done - setup);
+      if (!hung) begin
+        access(done, CTRL, 1'b0, 'x, rdata, error, hung, waits, done);
+        result = {result, " ctrl=", value(hung, error, rdata)};
+      end
+      if (!hung) begin
+        access(done, CLUSTER, 1'b0, 'x, rdata, error, hung, waits, done);
+        result = {result, " cluster=", value(hung, error, rdata)};
+      end
+      if (!hung) begin
+        access(done, FIT, 1'b0, 'x, rdata, error, hung, waits, done);
+        result = {result, " fit=", value(hung, error, rdata)};
+      end
+      if (!hung) begin
+        access(done, POS, 1'b0, 'x, rdata, error, hung, waits, done);
+        result = {result, " pos=", value(hung, error, rdata)};
+      end
+      $display("PRESETN clk_ps=%0d phase=%0d kind=%0s width=%0.1f offset=%0.3f setup=%0d idle=%0s: %0s", clk_ps,
+               phase_ps, kind_names[kind], width_ps / 1000.0, offset, k, cut_addr ? "addr" : "held", result);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("mode=%s", mode))
       $fatal(1, "APB TIMING FAIL: +mode=ratio, release, held, stop or both is needed");
@@ -368,6 +536,16 @@ module tpp_apb_timing_tb;
       if (!$value$plusargs("offset=%d", offset_ps) || offset_ps < 0 || offset_ps >= 25000)
         $fatal(1, "APB TIMING FAIL: +offset=0 to 24999 (ps) is needed with +mode=both");
       both_cases();
+    end
+    else if (mode == "presetn") begin
+      int kind, width_ps, step_ps;
+      if (!$value$plusargs("kind=%d", kind) || kind < 0 || kind > 4)
+        $fatal(1, "APB TIMING FAIL: +kind=0 to 4 is needed with +mode=presetn");
+      if (!$value$plusargs("width=%d", width_ps) || width_ps < 100)
+        $fatal(1, "APB TIMING FAIL: +width=PS (100 or more) is needed with +mode=presetn");
+      if (!$value$plusargs("step=%d", step_ps) || step_ps < 100)
+        $fatal(1, "APB TIMING FAIL: +step=PS (100 or more) is needed with +mode=presetn");
+      presetn_cases(kind, width_ps, step_ps);
     end
     else
       $fatal(1, "APB TIMING FAIL: unknown mode %0s", mode);
