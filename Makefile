@@ -444,9 +444,17 @@ apb-timing:
 	python3 scripts/apb_timing.py --out build/apb-timing --jobs $(NUM_CORES)
 
 # release 1.3's front end, whose down_seen the clk side can miss when the two resets are released close together,
-# must fail the both sweep at a clk period of 12 ns; and the presetn sweep, asked to pass at a clk period of 60 ns
-# (above the bound), must find an access that returns the answer of the one that presetn cut
+# must fail the both sweep at a clk period of 12 ns; the presetn sweep, asked to pass at a clk period of 60 ns
+# (above the bound), must find an access that returns the answer of the one that presetn cut; and it must find
+# CLUSTER changed when a write of CTRL also writes CLUSTER
 apb-timing-selftest:
+	if python3 scripts/apb_timing.py --out build/apb-timing-selftest-written --jobs $(NUM_CORES) --parts presetn \
+		--presetn-periods 7500 --patch tests/apb_timing/ctrl_write_also_cluster.patch \
+		> build/apb-timing-selftest-written.log 2>&1; then \
+		echo "apb_timing passed with a write of CTRL that also writes CLUSTER"; exit 1; fi
+	grep -q "^  FAIL presetn .*kind=write_ctrl .* cluster=0000002a " build/apb-timing-selftest-written.log || { \
+		echo "apb_timing did not find CLUSTER changed by a write of CTRL"; exit 1; }
+	echo "apb_timing finds CLUSTER changed: $$(grep '^apb timing:' build/apb-timing-selftest-written.log)"
 	if python3 scripts/apb_timing.py --out build/apb-timing-selftest-presetn --jobs $(NUM_CORES) --parts presetn \
 		--presetn-periods 60000 --bound 60000 > build/apb-timing-selftest-presetn.log 2>&1; then \
 		echo "apb_timing's presetn sweep passed at a clk period of 60 ns"; exit 1; fi

@@ -22,7 +22,9 @@ access, each pclk register seeing it on either side of the edge; DR-44 to DR-47 
 the reset-race simulation on the changed design, DR-46 and DR-47 by reasoning over the same cases. DR-48 and DR-49 record the scan_en timing and the
 counters' move into the RTL. DR-50, found by reasoning over DR-45's mend and measured in run 41, records the
 bound that ``down_seen`` set on the clk period in release 1.3. DR-51, found by an RTL simulation that released
-``presetn`` shortly before ``rst_n``, records the handshake that replaced that bound. Each finding below was worked as a concrete failing case, the plan was changed, and
+``presetn`` shortly before ``rst_n``, records the handshake that replaced that bound. DR-52, found by an RTL
+simulation that pulsed ``presetn`` alone through accesses with a slow clk, records the clk period bound that the
+specification now gives. Each finding below was worked as a concrete failing case, the plan was changed, and
 the test or run named in the last column covers it. Where a case holds, the fix column says that none is needed.
 A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow run recorded in ``runs/``.
 
@@ -510,3 +512,20 @@ A run named there is a bench run (``+test=NAME`` of ``tb/tpp_tb.sv``) or a flow 
        cases at eight clk periods from 7.5 to 75 ns, no hang); its self-test fails on release 1.3's front end
        (tests/apb_timing/release_1_3_front_end.patch: 364 of 8,352 cases hang at 12 ns); reset-race simulation
        (3,840 cases)
+   * - DR-52
+     - ``presetn`` pulses during an access while clk is slow. ``presetn`` clears the request at once, but the clk
+       side, whose synchronizer already shows it, serves it up to three clk cycles later and answers up to four
+       cycles after that, and it is armed again as soon as its synchronizer shows the request low. When the next
+       access's request reaches it before that answer, the answer completes the next access, since the clk side
+       drops an answer only while the request is low. The held address, data and direction, which follow the
+       pins again from the fourth pclk edge after ``presetn``, can also change while the clk side copies them
+       (the RTL's assertion in tpp_config fires). Release 1.4's specification allowed a clk period of up to
+       three times the pclk period; with pclk at 25 ns the first failure is at 51.5 ns (run 43).
+     - medium
+     - The specification bounds the clk period at 1.5 times the pclk period (37.5 ns with pclk at 25 ns); the
+       RTL is unchanged.
+     - ``make apb-timing``, presetn sweep (run 43: 2,738,460 cases at twelve clk periods from 7.5 to 55 ns, no
+       failure up to 50 ns, the first at 51.5 ns; every run of it checks 7.5, 12, 25 and 37.5 ns and reports
+       55 ns); its self-test asks it to pass at 60 ns and sees a read return the cut access's answer, and sees
+       it find CLUSTER changed when a write of CTRL also writes CLUSTER
+       (tests/apb_timing/ctrl_write_also_cluster.patch)

@@ -350,11 +350,47 @@ APB
 
 The APB front end follows AMBA APB with PREADY and PSLVERR. A transfer takes a setup cycle and one or more access
 cycles, and completes in the cycle in which PREADY is high, for one cycle; its setup phase begins at the rising
-pclk edge after which PSEL is high and PENABLE low. A normal access crosses to the clk domain and back and
-completes in about six to nine pclk cycles. An access that the front end starts while it sees the clk domain in
-reset completes with PSLVERR and no effect after one wait state, or after two when its setup phase begins at the
-edge that completes another access. PRDATA and PSLVERR are valid only with PREADY. pclk may stop between
-transfers.
+pclk edge after which PSEL is high and PENABLE low. A normal access crosses to the clk domain and back, in about
+five pclk cycles and six clk cycles. The table gives its length in pclk cycles with pclk at 25 ns, from the edge at
+which its setup phase begins to the edge that completes it, alone (after an idle cycle) / after another (its setup
+phase beginning at the edge that completes another access); a range covers the phases of clk against pclk (run
+43).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk period
+     - register read or write
+     - position-table read
+     - position-table write
+   * - 7.5 ns (rated)
+     - 7 / 8
+     - 7 to 8 / 8 to 9
+     - 7 / 8
+   * - 12 ns
+     - 8 / 9
+     - 8 to 9 / 9 to 10
+     - 7 to 8 / 8 to 9
+   * - 25 ns
+     - 11 / 13
+     - 12 / 14
+     - 10 / 12
+   * - 30 ns
+     - 12 to 14 / 14 to 15
+     - 13 to 15 / 15 to 17
+     - 10 to 12 / 12 to 14
+   * - 35 ns
+     - 13 to 16 / 15 to 18
+     - 15 to 17 / 17 to 19
+     - 12 to 14 / 14
+   * - 37.5 ns (the bound)
+     - 14 to 15 / 16 to 17
+     - 16 / 18
+     - 13 / 15
+
+An access that the front end starts while it sees the clk domain in reset completes with PSLVERR and no effect
+after one wait state, or after two when its setup phase begins at the edge that completes another access. PRDATA
+and PSLVERR are valid only with PREADY. pclk may stop between transfers.
 
 Registers
 ---------
@@ -519,8 +555,9 @@ Where requests meet
        one that begins at the first or second edge after it may do either, and a later one is served normally.
        When ``presetn`` was low at one of the four pclk edges before the setup phase begins, an access that
        begins at or before the last edge before the rise may also do either.
-   * - ``presetn`` falls during an APB write
-     - The write takes effect completely or not at all; no other register changes.
+   * - ``presetn`` falls during an APB access
+     - A write takes effect completely or not at all, no other register changes, and the next access returns its
+       own answer, with the clk period within the bound of :doc:`specification` (Clocks, resets and modes).
    * - APB access in the first pclk cycle after ``presetn`` rises
      - PREADY stays low until the pclk domain has left reset, any abandoned handshake has finished and the clk
        domain has answered the front end's sign that it was in reset; the access then completes normally, or

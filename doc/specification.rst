@@ -35,16 +35,17 @@ Clocks, resets and modes
      - 40 ns
      - APB front end only
 
-The clocks are asynchronous to each other. In the functional mode the clk period may be up to three times the
-pclk period (75 ns with pclk at 25 ns; run 42 measured the APB front end to 80 ns). Both resets are active low,
-asserted asynchronously and released through a two-flop reset synchronizer in their own domain, in any order and
-at any spacing. The clk domain leaves reset at the second rising edge of clk
-after ``rst_n`` rises, and the pclk domain at the second rising edge of pclk after ``presetn`` rises. The APB front
-end sees ``rst_n`` through three pclk stages, the first cleared by ``rst_n``, so that its view changes only at pclk
-edges: it sees the fall at the second or third rising edge of pclk after ``rst_n`` falls, and the release at the
-third or fourth after ``rst_n`` rises. After each of its resets the clk domain serves no APB request until the
-front end has shown that it has seen that reset, and the front end holds that sign, and raises no request, until
-the clk domain has answered it through a synchronizer.
+The clocks are asynchronous to each other. In the functional mode the clk period may be up to 1.5 times the pclk
+period (37.5 ns with pclk at 25 ns). With a slower clk, the clk side may still be finishing an access that
+``presetn`` cut when the next access's request reaches it, and that access can then return the cut access's answer
+(run 43, with pclk at 25 ns: from a clk period of 51.5 ns). Both resets are active low, asserted asynchronously
+and released through a two-flop reset synchronizer in their own domain, in any order and at any spacing. The clk
+domain leaves reset at the second rising edge of clk after ``rst_n`` rises, and the pclk domain at the second
+rising edge of pclk after ``presetn`` rises. The APB front end sees ``rst_n`` through three pclk stages, the first
+cleared by ``rst_n``, so that its view changes only at pclk edges: it sees the fall at the second or third rising
+edge of pclk after ``rst_n`` falls, and the release at the third or fourth after ``rst_n`` rises. After each of its
+resets the clk domain serves no APB request until the front end has shown that it has seen that reset, and the
+front end holds that sign, and raises no request, until the clk domain has answered it through a synchronizer.
 
 ``rst_n`` alone resets the whole clk domain: configuration registers return to their reset values, counters to zero,
 the filter state to zero, every register-file entry to zero, the event queue empties, every buffer is free and both
@@ -56,9 +57,9 @@ input presented in the cycle after that edge is taken normally.
 
 ``presetn`` alone resets only the APB front end. Configuration, status, events and both links carry on. While
 ``presetn`` is low, PREADY and PSLVERR are low and PRDATA is zero. An access that was in flight when ``presetn``
-fell either takes effect completely or has no effect, and no other register changes. After ``presetn`` rises, an
-access waits (PREADY low) until the acknowledgment of any abandoned request has returned to zero, and then
-completes normally.
+fell either takes effect completely or has no effect, no other register changes, and the next access returns its
+own answer. After ``presetn`` rises, an access waits (PREADY low) until the acknowledgment of any abandoned request
+has returned to zero, and then completes normally.
 
 There are two modes. In ``func`` scan_en and test_mode are 0. In ``shift`` test_mode is 1, scan_en is 1 while the
 chains shift and may fall for a capture, and both clocks run at 25 MHz. Every flop is a scan flop on one of eight chains, seven on clk and one on pclk. While scan_en is 1 every

@@ -43,3 +43,4 @@ r39,4d1c011,2,make signoff from scratch (16 of 18 steps): fourth round stopped o
 r40,9a379d1,2,release run v1.3: make signoff from scratch (20 of 21 steps; sign-off FAIL on the record only) then --record and --release on the same database: SIGNOFF PASS tpp; setup +0.0642 ns hold +0.049 ns 36.091 mW port skew 0.330 ns; shift mode with scan_en timed setup +3.057 ns,0.0642,0.00,0.049,0,0,989866,r40_release.rst
 r41,77e427e,2,APB timing of release 1.3: make apb-timing on the RTL (48096 cases; no hang up to a clk period of 12.6 ns; first hang 12.7 ns) and make crossing-window on run 40's database (clk period at most 12.336 / 12.304 / 12.285 ns at the slow / typical / fast corner); the specification states 0.48 times pclk (12 ns),,,,,,,r41_apb_timing.rst
 r42,c65f27c,2,release run v1.4: make signoff from scratch (23 of 24 steps; sign-off FAIL on the record only: one more excepted endpoint) then --record and --release on the same database: SIGNOFF PASS tpp; setup +0.0665 ns hold +0.060 ns 35.755 mW port skew 0.326 ns; shift mode setup +2.245 ns; APB timing 101600 RTL cases no hang up to 80 ns; two attempts before it stopped at the early sign-off (8fa924e) and in global route on GRT-0232 (90309cb),0.0665,0.00,0.060,0,0,987308,r42_release.rst
+r43,ea1947f,2,APB timing with presetn pulsed alone (RTL; no layout): 2738460 cases at clk periods 7.5 to 55 ns with pclk at 25 ns; no failure up to 50 ns; first at 51.5 ns (a read returns the cut access's answer); none at 52.5 ns; 403 at 55 ns; the specification bounds the clk period at 1.5 times pclk (37.5 ns) instead of three times; access lengths per clk period,,,,,,,r43_presetn_sweep.rst

@@ -30,23 +30,30 @@ in both modes and at every corner, with nothing open (signoff/pending is empty).
 | 1.3 | 9a379d1 | r40 |
 | 1.4 | c65f27c | r42 |
 
-Release 1.4 is a new layout whose APB front end does not depend on the order, the spacing or the clock ratio of
-the two resets' releases. The front end sees rst_n through three pclk stages, the first cleared by rst_n, so
-that every register that reads its view sees one value at an edge; the request is high only in WAIT; after its
-reset the clk side serves nothing until it has taken the front end's `down_seen`, and the front end holds
-`down_seen`, and raises no request, until the clk side's answer `down_taken` has come back through a
-synchronizer; the answer to an access is not cleared by rst_n (doc/specification.rst, Clocks, resets and modes;
-doc/design_review.rst, DR-44 to DR-47 and DR-51). `make apb-timing` releases rst_n and presetn from 52 ns apart
-in either order at eight clk periods from 7.5 to 75 ns and finds no hang in 66,816 cases; its self-test finds
-364 hangs at 12 ns on release 1.3's front end. `make reset-race` drops rst_n at ten pclk edges through an
-access and lets each register that pclk clocks see it on either side of the edge, in 3,840 cases, all passing;
-its self-test fails on release 1.2's front end. The shift mode leaves scan_en free, so that its paths from the
-pin to every scan enable and clock-gate test enable are timed at 40 ns against its 10 ns budget (DR-48).
-Release 1.2's saturating counters are in the RTL; its metal-only ECO scripts (flow/eco_metal*.tcl, eco/,
-signoff/tpp_eco.toml) stay in the tree, outside the build and CI, and run at commit c8a3a0d. The bench that
-sign-off runs is a copy of the locked bench with the saturation and reset-pulse tests added by patches in tests/
-(DR-49). Metal3's global-route adjustment is 0.35, since 0.4 left the channels' east mouths one track short
-after the flow's own repair (doc/floorplan.rst).
+Release 1.4 is a new layout whose APB front end does not depend on the order or the spacing of the two resets'
+releases. The front end sees rst_n through three pclk stages, the first cleared by rst_n, so that every register
+that reads its view sees one value at an edge; the request is high only in WAIT; after its reset the clk side
+serves nothing until it has taken the front end's `down_seen`, and the front end holds `down_seen`, and raises no
+request, until the clk side's answer `down_taken` has come back through a synchronizer; the answer to an access is
+not cleared by rst_n (doc/specification.rst, Clocks, resets and modes; doc/design_review.rst, DR-44 to DR-47 and
+DR-51). In run 42 `make apb-timing` released rst_n and presetn from 52 ns apart in either order at eight clk
+periods from 7.5 to 75 ns and found no hang in 66,816 cases; its self-test finds 364 hangs at 12 ns on release
+1.3's front end. `make reset-race` drops rst_n at ten pclk edges through an access and lets each register that pclk
+clocks see it on either side of the edge, in 3,840 cases, all passing; its self-test fails on release 1.2's front
+end. The shift mode leaves scan_en free, so that its paths from the pin to every scan enable and clock-gate test
+enable are timed at 40 ns against its 10 ns budget (DR-48). Release 1.2's saturating counters are in the RTL; its
+metal-only ECO scripts (flow/eco_metal*.tcl, eco/, signoff/tpp_eco.toml) stay in the tree, outside the build and
+CI, and run at commit c8a3a0d. The bench that sign-off runs is a copy of the locked bench with the saturation and
+reset-pulse tests added by patches in tests/ (DR-49). Metal3's global-route adjustment is 0.35, since 0.4 left the
+channels' east mouths one track short after the flow's own repair (doc/floorplan.rst).
+
+After release 1.4 the documents were corrected; the RTL and the layout are release 1.4's. The specification's clk
+period bound is 1.5 times the pclk period (37.5 ns with pclk at 25 ns), where release 1.4 gave three times: with a
+slower clk, an access right after a presetn pulse can return the answer of the access that the pulse cut (run 43,
+runs/r43_presetn_sweep.rst: from 51.5 ns; DR-52). `make apb-timing` now pulses presetn alone through reads and
+writes of registers and the position table and checks the next access's data and every register that either access
+could reach. The interface gives the length of an access in pclk cycles at each clk period (doc/interface.rst,
+APB).
 
 The base layers carry 551 spare gates and 58 antenna diodes in 29 clusters, with 174 tie cells, all free
 (run 42; flow/spares.tcl, doc/floorplan.rst, doc/spare_map.rst). Release 1.2 made its counters saturate by a
@@ -101,7 +108,7 @@ figures (run 40) are in runs/r40_release.rst, release 1.2's (run 37) in runs/r37
 | global-route overflow | none | 0 in the flow's routes (Metal3 adjusted to 0.35) and no congestion warning in the four rounds; detailed routing 0 violations |
 | saturation of OVERRUNS, PRETRIG_IGNORED, DECISION_IGNORED | at 0xFFFF, DECISION_IGNORED's step of two included | bench run `saturation` passes on RTL and on both gate netlists |
 | APB front end through an rst_n at any pclk edge | the cut access completes, later ones are served | `make reset-race`: 3,840 cases pass (RTL); bench run `reset_pulse` passes on RTL and both gate netlists |
-| APB after short rst_n pulses and after both resets released in either order, clk up to three times pclk | no access hangs | `make apb-timing` (r42): 101,600 cases pass on the RTL, no hang up to 80 ns; its self-test: release 1.3's front end hangs in 364 of 8,352 cases at 12 ns |
+| APB after short rst_n pulses, after both resets released in either order and after presetn pulses alone, clk up to 1.5 times pclk | no access hangs or returns another access's answer, and no other register changes | `make apb-timing`: presetn sweep (r43) 2,738,460 cases, no failure up to 50 ns, the first at 51.5 ns; rst_n and both resets (r42) 101,600 cases, no hang up to 80 ns; self-tests: release 1.3's front end hangs in 364 of 8,352 cases at 12 ns, the presetn sweep fails at 60 ns |
 
 Coverage over all runs of the bench: 99.47% of lines and 98.18% of branches (run 42). Mutants: 26 of 30, 18 of 20 in control logic (run 42). The survivors are listed under Known
 weaknesses. The cell count is 39% over the 33,000 estimate with two filter lanes, the smaller of the two
@@ -120,7 +127,6 @@ settings; nothing was padded or cut (runs/r01_synthesis.rst).
 - The reset-race simulation and the APB timing sweep on a gate netlist: they run on RTL only, in zero delay;
   the bench's `reset_pulse` run is the test of the front end that runs on the netlists, and `make answer-reach`
   measures on the layout, without derate, the one path that the handshake of `down_seen` rests on.
-- presetn pulsed alone in the APB timing sweep (see Known weaknesses, the clk period bound).
 - Release 1.2's metal-only ECO procedure (flow/eco_metal*.tcl, signoff/tpp_eco.toml): not run from release
   1.3; it runs at commit c8a3a0d.
 
@@ -138,15 +144,18 @@ settings; nothing was padded or cut (runs/r01_synthesis.rst).
   cycle sooner there than with a compliant master. The locked bench and the APB timing bench hold both through
   that edge.
 - Mutant survivor 2, `if (start)` stuck at 0 in the logic of `u_apb.req`, raises the request one pclk cycle
-  later (an access then takes seven pclk cycles instead of six); no test bounds the access time so closely,
-  since the interface gives about six to nine. The other survivors (3, 5, 22, 100 and 103) are those of
+  later, so an access takes one pclk cycle longer; no test checks the length of an access (`make apb-timing`
+  reports it only; doc/interface.rst, APB). The other survivors (3, 5, 22, 100 and 103) are those of
   release 1.2.
-- The clk period bound, three times the pclk period (doc/specification.rst, Clocks, resets and modes), is the
-  range that `make apb-timing` sweeps with margin (run 42: no hang up to 80 ns, the sweep's end), not a limit
-  that a failure found. The sweeps run on the RTL in zero delay, and none pulses presetn alone: after a presetn
-  pulse the clk side must sample the request low at least once, in a gap of at least four pclk cycles, or it
-  answers the abandoned request as if it were the next one. By that reasoning the bound holds up to about
-  100 ns; it was not simulated.
+- The clk period bound, 1.5 times the pclk period (doc/specification.rst, Clocks, resets and modes), rests on
+  `make apb-timing`'s presetn sweep: in 2,738,460 cases run 43 found none failing at 50 ns or below, 50 at
+  51.5 ns, none at 52.5 ns and 403 at 55 ns (the failures depend on how the clk edges fall against pclk's). The
+  margin is that of a measurement, not of a proof: the sweeps run on the RTL in zero delay, with pclk at 25 ns
+  only, at eight clk phases and with presetn falling in 0.23 ns steps; pulses of 0.3, 6.2 and 20 ns only; the
+  next access is always a read of FIT. Every failure found was the next read returning the cut access's answer,
+  some with the RTL's assertion on the held request firing; no sweep found a register changed by presetn (the
+  self-test shows that the check finds one). The sweeps of rst_n alone and of both resets find no hang up to
+  80 ns and 75 ns (run 42).
 - The handshake of `down_seen` rests on two timing facts: the clk domain's reset clears `down_taken` and reaches
   the pclk synchronizer within a pclk period of the view's first stage, so a stale answer is never taken; and
   the view stays down for two pclk edges after the fall. constraints/crossings.sdc bounds the first to 15 ns
@@ -267,7 +276,7 @@ The project's own checks are:
 | `clock-report-final` | the same on the final database at every corner, from the sign-off extraction |
 | `scan-sim` | scan shift through all eight chains of the final netlist at 40 ns (Icarus) |
 | `four-state` | four-state RTL simulation (Icarus) in which no output is unknown after reset |
-| `apb-timing` | APB reads around the two resets on the RTL (Icarus, tests/apb_timing): no hang after short rst_n pulses at clk periods up to 75 ns (swept to 80 ns), none after rst_n and presetn released from 52 ns apart in either order at eight clk periods from 7.5 to 75 ns, the outcomes around the release of rst_n, the wait states while the clk domain is in reset, and pclk stopping between transfers; the self-test runs the sweep of both resets on release 1.3's front end (tests/apb_timing/release_1_3_front_end.patch), where reads hang |
+| `apb-timing` | APB accesses around the two resets on the RTL (Icarus, tests/apb_timing), each case required to pass at clk periods up to the specification's bound of 37.5 ns and reported beyond it: short rst_n pulses (swept to 80 ns); rst_n and presetn released from 52 ns apart in either order (to 75 ns); presetn pulsed alone through reads and writes of registers and the position table, with the next access's data and every register it could reach checked (7.5, 12, 25 and 37.5 ns; 55 ns reported); the outcomes around the release of rst_n; the wait states while the clk domain is in reset; pclk stopping between transfers; the length of each access. The self-test runs the sweep of both resets on release 1.3's front end (tests/apb_timing/release_1_3_front_end.patch), where reads hang, and asks the presetn sweep to pass at 60 ns, where a read returns the cut access's answer |
 | `answer-reach` | how soon the clk domain's reset clears the answer to `down_seen` at the front end's synchronizer, against the front end's view of rst_n, from the final database at every corner, one corner a run; it only reports |
 | `reset-race` | rst_n falling at each pclk edge of an APB access in two instances of tpp, each pclk register seeing it on either side of the edge (Icarus, tests/reset_race); the self-test runs it on three patches that put back a cause of failure |
 | `views` | hand-off views (doc/integration.rst): GDS, LEF abstract, Liberty and SPEF per corner, netlists, SDC, pin order, then `views-check` |
