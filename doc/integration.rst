@@ -498,7 +498,9 @@ Release 1.4: run 42 (``make signoff`` from a clean checkout of commit c65f27c, b
 checks). Inside the same ``make signoff``, the project's checks above passed on that database, ``make
 answer-reach`` reported on it, and the reset-race simulation, the APB timing sweep and their self-tests passed
 on the RTL; the views were built from it. Two attempts before it stopped at the early sign-off run and in the
-global-route stage (runs/r42_release.rst).
+global-route stage (runs/r42_release.rst). Run 43 pulsed ``presetn`` alone through accesses on release 1.4's RTL
+at clk periods from 7.5 to 55 ns and set the specification's clk period bound at 1.5 times the pclk period
+(runs/r43_presetn_sweep.rst); the RTL and the layout did not change.
 
 Not run: the kit's extra DRC rules and density, the stricter antenna deck on the nets across the SRAM
 edges, dynamic IR drop and electromigration, and any timing of the models inside a chip. The models were
